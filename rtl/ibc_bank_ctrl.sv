@@ -11,9 +11,8 @@ module ibc_bank_ctrl #(
   input  logic         rst_n,
 
   // reads from the issue sequencer
-  input  logic         rd_valid,
+  input  logic [1:0]   rd_go,
   input  logic [31:0]  rd_addr,
-  input  logic [1:0]   rd_parity,
 
   // reconstructed beats into the write buffer
   input  logic         wb_push,
@@ -35,12 +34,13 @@ module ibc_bank_ctrl #(
 
   localparam int PTR_BITS = $clog2(WB_BEATS);
 
-  // write buffer, one FIFO per word parity
+  // write buffer, one FIFO per word parity, read through a one-hot pointer to keep the wide read
+  // mux shallow
   // meta: tag, half, row[5:3], word[2:1], beat
   logic [383:0]        buffer_data [2][WB_BEATS];
   logic [8:0]          buffer_meta [2][WB_BEATS];
   logic [PTR_BITS-1:0] write_ptr   [2];
-  logic [PTR_BITS-1:0] read_ptr    [2];
+  logic [WB_BEATS-1:0] read_select [2];
   logic [PTR_BITS:0]   count       [2];
   logic [1:0]          head_valid;
   logic [383:0]        head_data   [2];
@@ -49,18 +49,20 @@ module ibc_bank_ctrl #(
   logic [1:0]          bypass;
   logic [1:0]          store;
   logic [1:0]          write_go;
-  logic [1:0]          read_go;
   logic [383:0]        write_data  [2];
   logic [8:0]          write_meta  [2];
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       head_valid[p] = count[p] != '0;
-      head_data[p]  = buffer_data[p][read_ptr[p]];
-      head_meta[p]  = buffer_meta[p][read_ptr[p]];
+      head_data[p]  = '0;
+      head_meta[p]  = '0;
+      for (int e = 0; e < WB_BEATS; e++) begin
+        head_data[p] = head_data[p] | ({384{read_select[p][e]}} & buffer_data[p][e]);
+        head_meta[p] = head_meta[p] | ({9{read_select[p][e]}} & buffer_meta[p][e]);
+      end
       incoming[p]   = wb_push && wb_parity == p[0];
-      read_go[p]    = rd_valid && rd_parity[p];
-      write_go[p]   = (head_valid[p] || incoming[p]) && !read_go[p];
+      write_go[p]   = (head_valid[p] || incoming[p]) && !rd_go[p];
       bypass[p]     = write_go[p] && !head_valid[p];
       store[p]      = incoming[p] && !bypass[p];
       write_data[p] = head_valid[p] ? head_data[p] : wb_data;
@@ -83,14 +85,14 @@ module ibc_bank_ctrl #(
     for (int p = 0; p < 2; p++) begin
       if (!rst_n) begin
         write_ptr[p] <= '0;
-        read_ptr[p]  <= '0;
+        read_select[p] <= WB_BEATS'(1);
         count[p]     <= '0;
       end else begin
         if (store[p]) begin
           write_ptr[p] <= write_ptr[p] + 1'b1;
         end
         if (write_go[p] && head_valid[p]) begin
-          read_ptr[p] <= read_ptr[p] + 1'b1;
+          read_select[p] <= {read_select[p][WB_BEATS-2:0], read_select[p][WB_BEATS-1]};
         end
         count[p] <= count[p] + (PTR_BITS+1)'(store[p]) - (PTR_BITS+1)'(write_go[p] && head_valid[p]);
       end
@@ -110,7 +112,7 @@ module ibc_bank_ctrl #(
     end else begin
       for (int c = 0; c < 3; c++) begin
         for (int b = 0; b < 4; b++) begin
-          bank_enable[c*4+b] <= read_go[b%2] || write_go[b%2];
+          bank_enable[c*4+b] <= rd_go[b%2] || write_go[b%2];
           bank_write[c*4+b]  <= write_go[b%2];
         end
       end
@@ -121,7 +123,7 @@ module ibc_bank_ctrl #(
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
       for (int b = 0; b < 4; b++) begin
-        if (read_go[b%2]) begin
+        if (rd_go[b%2]) begin
           bank_addr[c*4+b] <= rd_addr[b*8 +: 8];
         end else if (write_go[b%2]) begin
           bank_addr[c*4+b] <= {write_meta[b%2][6:4], write_meta[b%2][1:0], write_meta[b%2][7],

@@ -409,7 +409,23 @@ module ibc_block_seq #(
   logic             all_visible;
 
   assign boundary = emit && p2_ctu_first && emitted_valid;
-  assign visible  = all_visible || (visible_valid && visible_ctu >= p2_fs_ctu);
+
+  // The CTU compare is registered. It is one cycle old, which only delays a request, except just
+  // after P2 takes a new unit, when it belongs to the unit before.
+  logic visible_before;
+  logic p2_fresh;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      visible_before <= 1'b0;
+      p2_fresh       <= 1'b0;
+    end else begin
+      visible_before <= visible_valid && visible_ctu >= p2_fs_ctu;
+      p2_fresh       <= p2_take && p1_valid;
+    end
+  end
+
+  assign visible = all_visible || (visible_before && !p2_fresh);
 
   always_ff @(posedge clk) begin
     if (!rst_n || pic_apply) begin

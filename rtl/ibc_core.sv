@@ -204,8 +204,7 @@ module ibc_core (
   );
 
   // scoreboard and issue
-  logic [3:0]  need_valid;
-  logic [27:0] need_region;
+  logic [127:0] need_mask;
   logic        need_ready;
   logic [1:0]  half_idle;
   logic        issue_valid;
@@ -218,9 +217,8 @@ module ibc_core (
   logic [13:0] done_region;
   logic [1:0]  done_tag;
   logic        pred_release;
-  logic        rd_valid;
+  logic [1:0]  rd_go;
   logic [31:0] rd_addr;
-  logic [1:0]  rd_parity;
   logic        beat_valid;
   logic [1:0]  beat_const;
   logic [2:0]  beat_shift;
@@ -234,8 +232,7 @@ module ibc_core (
     .clk             (clk_core),
     .rst_n           (rst_core_sync_n),
     .pic_clear       (pic_clear),
-    .need_valid      (need_valid),
-    .need_region     (need_region),
+    .need_mask       (need_mask),
     .need_ready      (need_ready),
     .issue_valid     (issue_valid),
     .issue_ctu_first (issue_ctu_first),
@@ -269,8 +266,7 @@ module ibc_core (
     .q_fs_right      (q_fs_right),
     .q_need_valid    (q_need_valid),
     .q_need_region   (q_need_region),
-    .need_valid      (need_valid),
-    .need_region     (need_region),
+    .need_mask       (need_mask),
     .need_ready      (need_ready),
     .half_idle       (half_idle),
     .issue_valid     (issue_valid),
@@ -281,9 +277,8 @@ module ibc_core (
     .issue_word      (issue_word),
     .wb_release      (done_valid),
     .pred_release    (pred_release),
-    .rd_valid        (rd_valid),
+    .rd_go           (rd_go),
     .rd_addr         (rd_addr),
-    .rd_parity       (rd_parity),
     .beat_valid      (beat_valid),
     .beat_const      (beat_const),
     .beat_shift      (beat_shift),
@@ -315,9 +310,8 @@ module ibc_core (
   ibc_bank_ctrl u_bank_ctrl (
     .clk         (clk_core),
     .rst_n       (rst_core_sync_n),
-    .rd_valid    (rd_valid),
+    .rd_go       (rd_go),
     .rd_addr     (rd_addr),
-    .rd_parity   (rd_parity),
     .wb_push     (wb_push),
     .wb_parity   (wb_parity),
     .wb_beat     (wb_beat),

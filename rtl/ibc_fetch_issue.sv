@@ -33,8 +33,7 @@ module ibc_fetch_issue #(
   input  logic [27:0] q_need_region,
 
   // scoreboard
-  output logic [3:0]  need_valid,
-  output logic [27:0] need_region,
+  output logic [127:0] need_mask,
   input  logic        need_ready,
   input  logic [1:0]  half_idle,
 
@@ -51,9 +50,8 @@ module ibc_fetch_issue #(
   input  logic        pred_release,
 
   // bank reads
-  output logic        rd_valid,
+  output logic [1:0]  rd_go,
   output logic [31:0] rd_addr,
-  output logic [1:0]  rd_parity,
 
   // beat token to the alignment slices
   output logic        beat_valid,
@@ -92,7 +90,8 @@ module ibc_fetch_issue #(
   logic [7:0]  cand_fs_left;
   logic [7:0]  cand_fs_right;
   logic [3:0]  cand_need_valid;
-  logic [27:0] cand_need_region;
+  logic [127:0] cand_need_mask;
+  logic [127:0] queue_need_mask;
 
   // credits
   localparam int WB_BITS   = $clog2(WB_UNITS + 1);
@@ -138,8 +137,18 @@ module ibc_fetch_issue #(
   end
 
   assign q_pop       = q_valid && (!cand_valid || issue);
-  assign need_valid  = cand_need_valid;
-  assign need_region = cand_need_region;
+  assign need_mask = cand_need_mask;
+
+  // Regions to wait for, decoded when the unit becomes the candidate so that the ready check is
+  // a plain AND over the scoreboard.
+  always_comb begin
+    queue_need_mask = '0;
+    for (int n = 0; n < 4; n++) begin
+      if (q_need_valid[n]) begin
+        queue_need_mask[q_need_region[n*7 +: 7]] = 1'b1;
+      end
+    end
+  end
 
   assign issue_valid     = issue;
   assign issue_ctu_first = cand_ctu_first;
@@ -175,7 +184,7 @@ module ibc_fetch_issue #(
       cand_fs_left     <= q_fs_left;
       cand_fs_right    <= q_fs_right;
       cand_need_valid  <= q_need_valid;
-      cand_need_region <= q_need_region;
+      cand_need_mask   <= queue_need_mask;
     end
   end
 
@@ -257,12 +266,37 @@ module ibc_fetch_issue #(
   end
 
   assign beat_valid     = seq_active && seq_step == 3'd5;
-  assign rd_valid       = beat_valid && seq_has_bank;
 
-  // An aligned reference needs only its left words, so the banks of the other word parity stay
-  // free for writes in the same cycle.
-  assign rd_parity[0]   = seq_shift != 3'd0 || !seq_word_swap;
-  assign rd_parity[1]   = seq_shift != 3'd0 || seq_word_swap;
+  // Banks read in the next cycle, per word parity, registered from the sequencer's next state so
+  // that the write slot choice starts from flops. An aligned reference needs only its left
+  // words, so the banks of the other word parity stay free for writes in the same cycle.
+  logic       next_beat;
+  logic       next_bank;
+  logic [2:0] next_shift;
+  logic       next_swap;
+
+  always_comb begin
+    if (issue) begin
+      next_beat  = !cand_fs;
+      next_bank  = cand_kind == 2'd0 && cand_need_valid != 4'd0;
+      next_shift = cand_ref_shift;
+      next_swap  = cand_ref_word[0];
+    end else begin
+      next_beat  = seq_active && !seq_last && (seq_fs ? seq_step == 3'd4 : 1'b1);
+      next_bank  = seq_has_bank;
+      next_shift = seq_shift;
+      next_swap  = seq_word_swap;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_go <= 2'b00;
+    end else begin
+      rd_go[0] <= next_beat && next_bank && (next_shift != 3'd0 || !next_swap);
+      rd_go[1] <= next_beat && next_bank && (next_shift != 3'd0 || next_swap);
+    end
+  end
   assign beat_const     = seq_kind;
   assign beat_shift     = seq_shift;
   assign beat_row_swap  = seq_row_swap;

@@ -9,9 +9,8 @@ module ibc_scoreboard (
   input  logic        pic_clear,
 
   // ready check of the issue candidate
-  input  logic [3:0]  need_valid,
-  input  logic [27:0] need_region,
-  output logic        need_ready,
+  input  logic [127:0] need_mask,
+  output logic         need_ready,
 
   // issue of a unit
   input  logic        issue_valid,
@@ -32,15 +31,7 @@ module ibc_scoreboard (
   logic [1:0]   owner_tag;
   logic [2:0]   pending [2];
 
-  // ready check
-  always_comb begin
-    need_ready = 1'b1;
-    for (int n = 0; n < 4; n++) begin
-      if (need_valid[n] && !written[need_region[n*7 +: 7]]) begin
-        need_ready = 1'b0;
-      end
-    end
-  end
+  assign need_ready = (need_mask & ~written) == 128'd0;
 
   // region bits and owners
   always_ff @(posedge clk) begin
