@@ -50,10 +50,13 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # Floorplan
-# A 1.6:1 core at 54% of cells and macros; margins in the same ratio keep the die at 1.6:1.
-export CORE_UTILIZATION = 54
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN = 1.35 1.35 2.16 2.16
+# The outline is fixed at RTL freeze: a 1.6:1 core that the synthesized netlist fills to 54% of
+# cells and macros (19,427 um2 in 240.084 x 149.85 um: 4,446 sites by 555 rows), with margins of
+# 2.16 and 2.198 um at the sides, 1.35 below and 1.475 above. It is written out so that the
+# feed points of the power sources and the pin regions stay where they are;
+# scripts/utilization.py checks that the netlist still fills it to 54%.
+export DIE_AREA = 0 0 244.442 152.675
+export CORE_AREA = 2.16 1.35 242.244 151.2
 export POST_FLOORPLAN_TCL = $(HOOKS)/scan_flops.tcl
 export MACRO_PLACEMENT_TCL = $(HOOKS)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
@@ -68,9 +71,23 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export POST_DETAIL_PLACE_TCL = $(HOOKS)/supply_check.tcl
 
 # Clock tree
+# clock_prep.tcl clones each enable clock gate next to its registers, puts a root buffer at the
+# clk_core pin and takes the SRAM clock pins, the divider gates and the ring mux's test input off
+# the tree. The tree is then built on the root nets only, so a clone drives its registers
+# directly, and clock_attach.tcl (from post_cts.tcl) joins the rest where each lands on the core
+# registers' mean arrival. The SLVT buffers have a third less delay per stage than BUFx24 in LVT.
+export PRE_CTS_TCL = $(HOOKS)/clock_prep.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+  -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL \
+  -clk_nets {clk_core_root clk_mem clk_cmd clk_ring_node}
+export MYEIK_CLUSTER_SINKS = 32
+export MYEIK_CLUSTER_SPAN = 40
 # Port budgets follow the built tree, so the SDC is read again after CTS before any repair.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS)/post_cts.tcl
+# Every stage's metrics report times paths through the clock mux and gates for minutes; the
+# stage reports and signoff give the figures.
+export SKIP_REPORT_METRICS = 1
 export HOLD_SLACK_MARGIN = 15
 
 # Routing

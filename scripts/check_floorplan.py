@@ -97,8 +97,18 @@ if os.path.exists(synthesized) and not design_path.endswith(".def"):
           f"utilization at the floorplan {utilization:.1f}% (cells and macros {area:.0f} um2)")
 else:
     skip("utilization at the floorplan (no 1_synth.odb beside the design)")
-check(config.get("CORE_UTILIZATION") == "54" and config.get("CORE_ASPECT_RATIO") == "0.625",
-      "flow settings: CORE_UTILIZATION 54, CORE_ASPECT_RATIO 0.625")
+# The outline is fixed in the flow settings; the layout must be the outline they give.
+def outline(name):
+    try:
+        return [float(value) for value in config.get(name, "").split()]
+    except ValueError:
+        return []
+
+
+die_setting, core_setting = outline("DIE_AREA"), outline("CORE_AREA")
+check(len(die_setting) == 4 and len(core_setting) == 4
+      and all(abs(a - b) < 0.001 for a, b in zip(die_setting + core_setting, die_box + core_box)),
+      f"outline as the flow settings fix it (DIE_AREA {config.get('DIE_AREA')}, CORE_AREA {config.get('CORE_AREA')})")
 
 # Macros
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]

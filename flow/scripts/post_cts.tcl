@@ -1,10 +1,20 @@
-# Timing repair against the built tree
-# The port budgets count from the tree's mean arrival, so the SDC is read again now that the
-# tree exists, and only then is timing repaired.
+# After the clock tree (POST_CTS_TCL)
+#
+# The SRAM clock pins and the ring's test clock join the built tree first (clock_attach.tcl, with
+# propagated clocks). The port budgets count from the tree's mean arrival, so the SDC is read
+# again once the tree is whole, and only then is timing repaired.
 
 set ::clock_tree_built 1
 source $::env(MYEIK_SDC)
 estimate_parasitics -placement
+source [file join [file dirname [info script]] clock_attach.tcl]
+
+source $::env(MYEIK_SDC)
+estimate_parasitics -placement
+
+# The clones share their gate's enable, so enable nets now reach across the die: buffer them
+# for slew and load before timing repair.
+repair_design
 
 repair_timing_helper
 detailed_placement
