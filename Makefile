@@ -59,7 +59,8 @@ picture: place
 
 # Function: testbench, coverage and mutants on the RTL, and the reference model's own test
 .PHONY: bench model model-test ci ci-flow check-own check-own-catches clock-reports check-clock-tree \
-	crossing-table check-slvt check-utilization check-xprop check-scan signoff
+	crossing-table check-slvt check-utilization check-xprop check-scan signoff power-sources \
+	check-power-sources check-power-sources-catches
 
 bench:
 	signoff run signoff/myeik_ibc.toml --only lock,design,bench --out build/signoff-bench
@@ -124,7 +125,25 @@ ci-flow: place
 ci:
 	scripts/ci_steps.sh
 
-# The whole sign-off from a clean checkout: every stage to GDS, the command, and the own checks
+# Feed points of the power sources, from the M7 straps of the floorplan
+FLOORPLAN = $(RESULTS)/2_floorplan.odb
+power-sources: floorplan
+	openroad -python -exit -no_splash scripts/power_sources.py -- $(FLOORPLAN) signoff/myeik_ibc.toml
+
+check-power-sources: floorplan
+	openroad -python -exit -no_splash scripts/power_sources.py -- $(FLOORPLAN) signoff/myeik_ibc.toml --check
+
+# The same check must reject feed points that are not the floorplan's.
+check-power-sources-catches: floorplan
+	mkdir -p $(CATCH)
+	sed 's/\["M7", \([0-9.]*\), 25.0\]/["M7", 1.0, 25.0]/' signoff/myeik_ibc.toml > $(CATCH)/power_sources_stale.toml
+	! openroad -python -exit -no_splash scripts/power_sources.py -- $(FLOORPLAN) $(CATCH)/power_sources_stale.toml --check > $(CATCH)/power_sources.log 2>&1 && grep -q "are not those of" $(CATCH)/power_sources.log
+
+# The whole sign-off from a clean checkout: every stage to GDS, the command, and the own checks.
+# Each part runs to its end; the last line says which failed.
 signoff: final
-	signoff run signoff/myeik_ibc.toml --out build/signoff
-	$(MAKE) check-own
+	-$(MAKE) check-power-sources check-power-sources-catches; echo $$? > build/power_sources.rc
+	-signoff run signoff/myeik_ibc.toml --out build/signoff; echo $$? > build/signoff.rc
+	-$(MAKE) -k check-own check-own-catches; echo $$? > build/own.rc
+	@echo "make signoff: power sources exit $$(cat build/power_sources.rc), signoff exit $$(cat build/signoff.rc), own checks exit $$(cat build/own.rc)"
+	@[ "$$(cat build/power_sources.rc)$$(cat build/signoff.rc)$$(cat build/own.rc)" = "000" ]
