@@ -79,6 +79,7 @@ export POST_DETAIL_PLACE_TCL = $(HOOKS)/supply_check.tcl
 export PRE_CTS_TCL = $(HOOKS)/clock_prep.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -root_buf BUFx16f_ASAP7_75t_SL \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 25 \
   -clk_nets {clk_core_root clk_mem clk_cmd clk_ring_node}
 export MYEIK_CLUSTER_SINKS = 32
 export MYEIK_CLUSTER_SPAN = 40

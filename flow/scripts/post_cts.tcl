@@ -1,13 +1,14 @@
 # After the clock tree (POST_CTS_TCL)
 #
 # The SRAM clock pins and the ring's test clock join the built tree first (clock_attach.tcl, with
-# propagated clocks). The port budgets count from the tree's mean arrival, so the SDC is read
+# propagated clocks), and the scan chains are stitched again leaf by leaf (scan_reorder.tcl). The port budgets count from the tree's mean arrival, so the SDC is read
 # again once the tree is whole, and only then is timing repaired.
 
 set ::clock_tree_built 1
 source $::env(MYEIK_SDC)
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_attach.tcl]
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 source $::env(MYEIK_SDC)
 estimate_parasitics -placement
