@@ -94,4 +94,5 @@ export HOLD_SLACK_MARGIN = 15
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export FASTROUTE_TCL = $(HOOKS)/fastroute.tcl
+# The platform's 25% reserve stays for placement; global routing takes 15% (see the hook).
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/fastroute.tcl

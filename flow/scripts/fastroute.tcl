@@ -1,4 +1,7 @@
-# Global routing layers and adjustment (FASTROUTE_TCL)
+# Global routing layers and adjustment (PRE_GLOBAL_ROUTE_TCL)
+#
+# The floorplan stores the platform's settings in the database, where placement reads them;
+# this hook replaces them just before global routing.
 #
 # The platform reserves 25% of every layer. With that, the first release run's global route
 # left about 1,800 places with an overflow of one track, most of them in the channels beside
