@@ -139,11 +139,12 @@ check-power-sources-catches: floorplan
 	sed 's/\["M7", \([0-9.]*\), 25.0\]/["M7", 1.0, 25.0]/' signoff/myeik_ibc.toml > $(CATCH)/power_sources_stale.toml
 	! openroad -python -exit -no_splash scripts/power_sources.py -- $(FLOORPLAN) $(CATCH)/power_sources_stale.toml --check > $(CATCH)/power_sources.log 2>&1 && grep -q "are not those of" $(CATCH)/power_sources.log
 
-# The whole sign-off from a clean checkout: every stage to GDS, the command, and the own checks.
+# The whole sign-off from a clean checkout: every stage to GDS, the command (which records its
+# figures in runs/signoff.csv), and the own checks.
 # Each part runs to its end; the last line says which failed.
 signoff: final
 	-$(MAKE) check-power-sources check-power-sources-catches; echo $$? > build/power_sources.rc
-	-signoff run signoff/myeik_ibc.toml --out build/signoff; echo $$? > build/signoff.rc
+	-signoff run signoff/myeik_ibc.toml --record --out build/signoff; echo $$? > build/signoff.rc
 	-$(MAKE) -k check-own check-own-catches; echo $$? > build/own.rc
 	@echo "make signoff: power sources exit $$(cat build/power_sources.rc), signoff exit $$(cat build/signoff.rc), own checks exit $$(cat build/own.rc)"
 	@[ "$$(cat build/power_sources.rc)$$(cat build/signoff.rc)$$(cat build/own.rc)" = "000" ]
