@@ -48,11 +48,15 @@ check-floorplan: place
 check-floorplan-catches:
 	! openroad -python -exit scripts/check_floorplan.py tests/cases/flipped_bank.def flow/config.mk
 
-# Picture of the placed layout
+# Picture of the placed layout, or of another database:
+# make picture PICTURE_DB=build/flow/results/asap7/myeik_ibc/base/6_final.odb PICTURE=routed
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
-picture: place
-	DATABASE=$(PLACED) DEF=$(FLOW_WORK)/placed.def openroad -exit -no_init flow/scripts/write_def.tcl
-	klayout -zz -rd design=$(FLOW_WORK)/placed.def -rd out=$(FLOW_WORK)/placed.png \
+PICTURE_DB ?= $(PLACED)
+PICTURE ?= placed
+PICTURE_WIRES ?= 0
+picture:
+	DATABASE=$(PICTURE_DB) DEF=$(FLOW_WORK)/$(PICTURE).def openroad -exit -no_init flow/scripts/write_def.tcl
+	klayout -zz -rd design=$(FLOW_WORK)/$(PICTURE).def -rd out=$(FLOW_WORK)/$(PICTURE).png -rd wires=$(PICTURE_WIRES) \
 	  -rd lefs="$(addprefix $(PLATFORM_LEF)/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeregfile_128x64.lef)" \
 	  -r flow/scripts/layout_image.py

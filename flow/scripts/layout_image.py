@@ -35,6 +35,21 @@ styles = [
     ("MACRO", 100, 0, "#d08c3c", 0),
     ("M7 straps", 24, 0, "#c03030", 5),
 ]
+# With -rd wires=1 the signal routing of M2 to M6 is drawn too, faintly, under the cells.
+try:
+    wires
+except NameError:
+    wires = "0"
+if wires == "1":
+    shades = {"M2": "#e0e0e0", "M3": "#d8e8d8", "M4": "#d0d0e8", "M5": "#e8d8e8", "M6": "#e8e8c8"}
+    routed = []
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        base = info.name.split(".")[0]
+        if base in shades and layout.begin_shapes(top, index).at_end() is False:
+            routed.append((info.name, info.layer, info.datatype, shades[base], 1))
+    styles = [styles[0]] + routed + styles[1:]
+
 for label, number, datatype, color, pattern in styles:
     props = pya.LayerPropertiesNode()
     props.source_layer = number
