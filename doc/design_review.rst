@@ -86,7 +86,14 @@ README names, or open where it has not run yet.
      - The divided clocks are clock-gate outputs held open in test, and the
        ring's test clock is a clk_core tap at the core's mean arrival.
      - sign-off timing in shift mode, the project's skew script
-     - open
+     - open: on the tree of release run F1 (placement estimate) the divider
+       gates held open keep the divided sinks within 90 ps of the core's;
+       the ring's test clock found no tap within 60 um at its target and
+       lands about 70 ps after the core's mean, and shift-mode hold at FF
+       missed by up to 27 ps on the first stages of the ring synchronizers
+       and by 74 ps on the ring reset synchronizer's asynchronous pins
+       (``runs/r06_release_run.rst``); the extracted result comes from the
+       whole run
    * - R8
      - With supply pins on M6 under M7 signals the SoC could feed them only
        at the block edges, and the macros alone dropped about 4.6% at the
@@ -95,7 +102,9 @@ README names, or open where it has not run yet.
      - The M7 straps are the supply pins, and IR is judged with the SoC's
        feed points on them as the sources.
      - ``signoff`` ir check with the M7 feed points
-     - open
+     - open: the feed points are written from the floorplan
+       (``scripts/power_sources.py``, 66 on VDD and 69 on VSS); the check
+       runs in release run F1's whole sign-off
    * - R9
      - Return buffers under the bank columns need 42 + 10 + 42 + 10 + 33.6
        = 137.6 um of a 134 um core height, and turning them by 90 degrees

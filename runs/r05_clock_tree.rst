@@ -38,28 +38,29 @@ Diagnosis, from the tree step's log and our own path reports:
 The fix, step by step
 ---------------------
 
-====  ==========================================================  ================  ==============  ===============
-trial  change                                                      clk_core (ps)     clk_mem (ps)    worst crossing
-====  ==========================================================  ================  ==============  ===============
-C0    stock tree                                                  207 - 532         592 - 1205      400 and more
-C3    SRAM pins, divider gates and ring mux off the tree, no       392 - 532         1054 - 1120     -679
-      clones
-C5    clones at 64 registers / 80 um, builder's insertion delay    360 - 514         1131 - 1200     -772
-C6    clones at 32 / 40 um, no insertion delay, taps for the       334 - 514         119 - 277       -349
-      divider gates (first join failed on the port's arrival)
-C8    trees on the root nets only (``-clk_nets``), clones drive    342 - 461         321 - 421       -143
-      their registers directly, divider gates joined at taps
-C10   C8 with each clone moved one level up the tree (failed:     388 - 698         383 - 492       -228
-      the parent nets spread over the whole cluster)
-C12   C8 with a root buffer at the pin and larger leaf clusters    370 - 476         316 - 434       -135
-C13   C8 with SLVT clock buffers (a third less delay a stage)      329 - 443         316 - 405       -91
-C14   C13 with the builder's insertion delay                       307 - 446         354 - 408       -84
-C16   C13 with a three-buffer trunk from the pin                   313 - 427         300 - 388       -91
-C17   C16 with clones at 16 / 24 um (5,117 clones)                 mean 367          not measured    not measured
-C18   C16 with leaf clusters of 16 registers and 25 um, and a      312 - 418         317 - 399       -78 to +82
-      four-buffer trunk
-C19   C16 with a four-buffer trunk alone                           mean 367          not measured    not measured
-====  ==========================================================  ================  ==============  ===============
+=====  ==========================================================  ==============  ==============  ==============
+trial  change                                                      clk_core (ps)   clk_mem (ps)    worst crossing
+=====  ==========================================================  ==============  ==============  ==============
+C0     stock tree                                                  207 - 532       592 - 1205      400 and more
+C3     SRAM pins, divider gates and ring mux off the tree, no      392 - 532       1054 - 1120     -679
+       clones
+C5     clones at 64 registers / 80 um, builder's insertion delay   360 - 514       1131 - 1200     -772
+C6     clones at 32 / 40 um, no insertion delay, taps for the      334 - 514       119 - 277       -349
+       divider gates (the first join failed on the port's
+       arrival)
+C8     trees on the root nets only (-clk_nets), clones drive       342 - 461       321 - 421       -143
+       their registers directly, divider gates joined at taps
+C10    C8 with each clone moved one level up the tree (failed:     388 - 698       383 - 492       -228
+       the parent nets spread over the whole cluster)
+C12    C8 with a root buffer at the pin and larger leaf clusters   370 - 476       316 - 434       -135
+C13    C8 with SLVT clock buffers (a third less delay a stage)     329 - 443       316 - 405       -91
+C14    C13 with the builder's insertion delay                      307 - 446       354 - 408       -84
+C16    C13 with a three-buffer trunk from the pin                  313 - 427       300 - 388       -91
+C17    C16 with clones at 16 / 24 um (5,117 clones)                mean 367        not measured    not measured
+C18    C16 with leaf clusters of 16 registers and 25 um, and a     312 - 418       317 - 399       -78 to +82
+       four-buffer trunk
+C19    C16 with a four-buffer trunk alone                          mean 367        not measured    not measured
+=====  ==========================================================  ==============  ==============  ==============
 
 The flow keeps C16 (``flow/scripts/clock_prep.tcl`` and ``clock_attach.tcl``,
 ``CTS_ARGS`` in ``flow/config.mk``). C18 came 10 ps better at both ends but

@@ -1,10 +1,12 @@
 Runs
 ====
 
-Setup slack is at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, 5%
-derates and the uncertainties of the specification, from the flow's own
-report after the stage named. Area is cells and macros. Overflow, DRC and
-hold need a routed or clock-tree database, which no run has reached yet.
+Setup slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the
+uncertainties of the specification, from the flow's own report or log after
+the stage named: with ideal clocks through placement, with the built tree
+from the clock tree on. Hold is the flow's worst hold slack after its
+repair, which aims at a 15 ps margin ("met": no endpoint below it). Area is cells and macros. Trials of the clock tree
+(C0 to C19) are in r05.
 
 =====  ===================  ==============  ========  ==============  ======  ========  =====  ==========  ================
 run    commit               stage reached   WNS (ps)  TNS (ps)        hold    overflow  DRC    area (um2)  record
@@ -15,8 +17,14 @@ P1b    9df4315              placement       -169      -892,320        n/a     n/
 S2     work tree            synthesis       n/a       n/a             n/a     n/a       n/a    19,458      r01
 P2     work tree            placement       +20       0               n/a     n/a       n/a    21,440      r04
 P3     bf62331              placement       -2        -5              n/a     n/a       n/a    21,729      r04
+F1a    ed7af4d              clock tree      -82       -2,797          n/a     n/a       n/a    n/a         r06
+F1     2fb8f32              clock tree      -83       -4,017          -71     n/a       n/a    n/a         r06
+F1     fe1172e              global route    -139      -14,049         met     0         n/a    n/a         r06
 =====  ===================  ==============  ========  ==============  ======  ========  =====  ==========  ================
 
 S2 and P2 ran on a work tree between 9df4315 and bf62331, with the clock
 gating and part of the RTL changes of bf62331. P3 is the CI run of the
-landed commit on a clean clone. Bench runs that decided something are in r02 (throughput) and r03 (mutants).
+landed commit on a clean clone. F1a and F1 are the release run, ``make
+signoff`` in a clean clone; F1a stopped in the hold repair after the tree,
+and F1 went on from the tree with the fixes (r06 names the commit of each
+stage). Bench runs that decided something are in r02 (throughput) and r03 (mutants).

@@ -1,0 +1,112 @@
+Release run F1: make signoff from a clean checkout
+==================================================
+
+F1 is ``make signoff NUM_CORES=10`` in a fresh clone of the repository. It
+was started on ``ed7af4d`` and stopped twice, each time at a stage whose
+report showed that the stage could not end well; the fix was committed,
+pulled into the same clone, and ``make signoff`` started again, so each
+stage ran once to its end with the files of the commit named below.
+
+==============================  ===========  ====================================================
+stages                          commit       note
+==============================  ===========  ====================================================
+synthesis to detailed           ``ed7af4d``  67,018 cells, 19,244 um2 (Yosys); the floorplan reads
+placement                                    10,438 um2 of cells and 8,989 um2 of macros, 54.00% of
+                                             the 240.084 x 149.85 um core
+clock tree (first start, F1a)   ``ed7af4d``  stopped in hold repair, see below
+clock tree                      ``2fb8f32``
+global route (first start)      ``2fb8f32``  stopped after ten extra iterations, see below
+global route (second start)     ``f3966ed``  stopped: the new reserve was set where the floorplan
+                                             reads it, not where global routing does
+global route to GDS, signoff    ``fefbda4``
+==============================  ===========  ====================================================
+
+F1a: hold repair after the tree
+-------------------------------
+
+The repair after the tree found::
+
+   [INFO RSZ-0046] Found 18546 endpoints with hold violations.
+   Iteration | Resized | Buffers | Cloned Gates |   Area   |   WNS   |   TNS   | Endpoint
+           0 |       0 |       0 |            0 |    +0.0% | -125.179 | -148744.500 | u_core.u_res_in.fifo[1][85]$_DFFE_PP_/SI
+
+and added one buffer an iteration. Nearly every endpoint was a scan input:
+the chains had been stitched by location after the first placement, before
+the clock tree, and neighbours on a chain hung on different clock leaves.
+``flow/scripts/scan_reorder.tcl`` now stitches the chains again after the
+tree, leaf by leaf (21,062 flops on 3,109 leaves). With it the repair found
+5,365 endpoints and ended::
+
+   final |       0 |     885 |            0 |    +2.4% | -71.355 | -3265.949 | u_fs_request.c_base_cr[21]$_DFFE_PP_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The setup repair before it ended at -83 ps on the enables of clock gate
+clones (``_107616__clone82/ENA``): the gates of the loop-filter output and
+skid registers and of the prediction FIFO entries take enables that start
+at ``lf_ready`` or cross the whole core, and each clone's enable pin needs
+50 to 140 ps of set-up. This stays open (see ``signoff/pending``).
+
+The tree as built, measured by ``scripts/clock_tree.tcl`` on ``4_cts.odb``
+with placement parasitics (an estimate)::
+
+   sinks clk_core core 18622 302.5 400.0
+   sinks clk_mem mem 797 279.5 399.0
+   sinks clk_cmd cmd 1068 285.4 379.2
+   sinks clk_ring ring 597 226.4 273.4
+   crossing clk_core clk_mem 3075 -82.3 88.0
+   crossing clk_mem clk_core 5863 -44.8 89.6
+
+The ring's test clock found no tap within 60 um of its mux at the target
+arrival::
+
+   clock_attach: u_clock.u_ring_mux.u_mux on clknet_3_4_0_clk_core_root: tree below 108.0 ps,
+   arc 66.1 ps, tap target 178.9 ps, tap 235.6 ps at 56.8 um, off by 70.9 ps
+
+so in shift mode the ring's registers arrive about 70 ps after the core's
+mean.
+
+Global route
+------------
+
+With the platform's 25% reserve on every layer, global routing still had
+1,815 places with an overflow of one track after ten extra iterations
+(``congestion-10.rpt``), mostly horizontal, in the channels beside the bank
+columns, and each iteration took about two minutes. The reserve is now 15%
+(``flow/scripts/fastroute.tcl``). It was first given as FASTROUTE_TCL, which
+the flow reads at the floorplan and stores in the database, so the second
+start showed the same derated resources and the same overflow; it now comes
+from PRE_GLOBAL_ROUTE_TCL.
+
+With 15% held back, global routing ended after 25 extra iterations (36
+minutes) with no overflow (congestion-5, -10, -15 and -20 listed 641, 257,
+34 and 11 places)::
+
+   [INFO GRT-0096] Final congestion report:
+   M2              741071        365533           49.32%             0 /  0 /  0
+   M3             1059609        633136           59.75%             0 /  0 /  0
+   M4              836930        397836           47.54%             0 /  0 /  0
+   M5              909641        422773           46.48%             0 /  0 /  0
+   M6              691463        279148           40.37%             0 /  0 /  0
+   M7              699261        162910           23.30%             0 /  0 /  0
+   Total          4937975       2261336           45.79%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1518745 um
+
+Repair with global-route parasitics then ended::
+
+   final |      34 |     235 |       80 |      3 |    25 |    +0.0% | -139.182 |   -21268.4 |   -14049.3 |    164 | _107616__clone83/ENA
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 1619 endpoints with hold violations.
+   ...
+   final |       0 |    2741 |            0 |    +0.9% |  15.004 |   0.000 | u_core.g_component[0].u_recon.pred_fifo[5][118]$_DFFE_PP_/SI
+   [INFO RSZ-0032] Inserted 2741 hold buffers.
+
+so hold met its 15 ps margin everywhere and setup missed by 139 ps on 164
+endpoints. The worst path, read on the tree's database with our own OpenSTA
+session (placement parasitics, -82 ps there), runs from ``lf_ready`` (450 ps
+after the core's mean arrival, as the specification gives) through its
+input buffer, the skid control and a chain of repeaters to the enable pins
+of the 24 clones of the skid-register gate along the east edge, whose clock
+arrives 64 ps before the registers' mean and which need 54 ps of set-up.
+Cloning the gate spread its enable; the remedy is in the RTL (a registered
+enable for the skid and output registers), which is frozen, so it is listed
+in ``signoff/pending``.

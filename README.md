@@ -8,55 +8,90 @@ result back into its reference window and hands it to the loop filter. The
 block is one flat level, `myeik_ibc`, in ASAP7 at a 1.0 GHz core clock, with
 12 `fakeram_256x64` banks and 2 `fakeregfile_128x64` return buffers.
 
-![Placed layout](runs/placed.png)
+![Layout after the clock tree](runs/cts.png)
 
-The picture is the placed design of run P3 (banks in orange, cells in blue,
-M7 supply straps in red). **The block is not signed off.** It has been taken
-through placement only; clock tree, routing and GDS are open.
+The picture is F1's design after the clock tree (banks in orange, cells in
+blue, M7 supply straps in red, the M5 and M6 grid faint). **The block is not
+signed off**: release run F1 (`make signoff` in a clean clone) is in detailed
+routing at this commit, and the misses known so far are listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
-Bench, coverage and mutant figures come from commit `c19bff7`, flow figures from the CI run (`bash .ci/run` on a clean clone) of `bf62331`, which has the same RTL, constraints and flow. Runs
-are listed in [runs/table.rst](runs/table.rst).
+Function figures come from the CI run of `2fb8f32` (the RTL of `fd3f8d7`),
+layout figures from release run F1: `make signoff` in a clean clone, started
+on `ed7af4d` and continued on `fefbda4` (see `runs/r06_release_run.rst` for
+which stage ran on which commit). The design is one flat level, so the flat
+timing of the whole block is the level's own. Runs are listed in
+[runs/table.rst](runs/table.rst).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| sustained bank workload | 6.0 cycles per 8x8 block | 5.98 | bench `test=workload` | met |
-| dependent chain | 16 cycles per block | 11.97 | bench `test=dependent` | met |
-| testbench on the RTL | 11 runs pass | 11 of 11 | `signoff --only bench` | met |
-| coverage | 90% lines and branches | passed | `signoff --only coverage` | met |
-| mutants | 26 of 30, 14 of 20 control | passed | `signoff --only mutants` | met |
-| placed setup slack at SS, ideal clocks | no worse than -50 ps (5% rule) | -1.9 ps, TNS -4.6 ps | P3 | met |
-| cells | about 50,000 planned, ceiling 100,000 | 75,820 after synthesis | P3 | over plan |
-| outline | 1.6:1 at 54% starting utilization | die 246.9 x 154.3 um, 54.1% | P3 | met |
-| insertion delay, skew | 350 / 420 ps, 80 ps | no clock tree yet | | open |
-| SLVT share | at most 25% of cells | 4.8% at synthesis | P3 | open until final |
-| static IR drop | 3% per rail | not run | | open |
-| routing layers | signals on M1 to M7 | MAX_ROUTING_LAYER = M7 | | not routed |
-| DRC, LVS, antennas | clean | not run | | open |
+| sustained bank workload | 6.0 cycles per 8x8 block | 5.98 | bench `test=workload`, CI of `2fb8f32` | met |
+| dependent chain | 16 cycles per block | 11.97 | bench `test=dependent`, CI of `2fb8f32` | met |
+| testbench on the RTL | 11 runs pass | 11 of 11 | `signoff --only bench`, CI of `2fb8f32` | met |
+| coverage | 90% lines and branches | passed | `signoff --only coverage`, CI of `2fb8f32` | met |
+| mutants | 26 of 30, 14 of 20 control | passed | `signoff --only mutants`, CI of `2fb8f32` | met |
+| cells | about 50,000 planned, ceiling 100,000 | 67,018 after synthesis | F1 | over plan |
+| outline | 1.6:1 at 54% starting utilization | die 244.442 x 152.675 um, 54.00% | F1 | met |
+| clk_core insertion, SS | 350 ps | 400 ps (estimate after the tree) | F1 | missed |
+| clk_mem, clk_cmd insertion, SS | 420 ps | 399 and 379 ps (estimate) | F1 | met on the estimate |
+| skew within a clock | 80 ps | 98 ps on clk_core (estimate) | F1 | missed |
+| divided clocks at crossings | within 80 ps of the core | up to 90 ps (estimate) | F1 | missed |
+| setup at SS | no negative slack | -139 ps on 164 gate-enable endpoints, after global route | F1 | missed |
+| hold | no negative slack | met with a 15 ps margin, after global route | F1 | met before extraction |
+| global routing | no overflow | 0 | F1 | met |
+| SLVT share | at most 25% of cells | 4.8% at synthesis (P3) | P3 | open until final |
+| static IR drop | 3% per rail | not run yet | | open |
+| routing layers | signals on M1 to M7 | MAX_ROUTING_LAYER = M7 | | open until routed |
+| DRC, LVS, antennas | clean | not run yet | | open |
+
+The clock figures are `scripts/clock_tree.tcl` on F1's `4_cts.odb` with
+parasitics estimated from placement, which the script itself never passes;
+the routed and extracted figures come from `make check-own` once F1 ends.
+
+## RTL freeze
+
+The RTL is frozen at `fd3f8d7`. From there on an RTL change needs a reason
+from a report, a review or a failing test, written in its commit and in
+`runs/`. At freeze the synthesized netlist has 67,018 cells and 19,244 um2
+(Yosys); the floorplan reads 10,438 um2 of cells and 8,989 um2 of macros,
+54.00% of the core. The outline is fixed from then on: die 244.442 x
+152.675 um, core 240.084 x 149.85 um (4,446 sites by 555 rows), written in
+`flow/config.mk`.
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the Murphi models of the
-ordering rules, the RTL of every unit, the testbench with its eleven runs and
-both throughput figures, coverage and mutants, constraints of both modes, the
-floorplan, pin placement and power grid scripts, scan flop replacement and
-stitching into 16 chains, and the project's own checks with their bad cases.
+ordering rules, the RTL of every unit (frozen), the testbench with its eleven
+runs and both throughput figures, coverage (90% of lines and branches) and
+mutants in CI, the constraints of both modes, the fixed outline with its
+floorplan, pin placement and power grid, the feed points of the power
+sources written from the floorplan, scan replacement and 16 balanced chains
+(stitched again leaf by leaf after the clock tree), the project's own clock
+structure (`flow/scripts/clock_prep.tcl`, `clock_attach.tcl`: enable gates
+cloned beside their registers, a trunk from the southwest pin, the divider
+gates and the ring's test clock joined at taps balanced to the core's mean
+arrival, SRAM clock pins on the register tree), global routing with no
+overflow, and the project's own checks with their bad cases.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- Placed timing meets the 5% rule with ideal clocks (-1.9 ps at SS), but
-  hold, the clock tree and extracted parasitics are not judged yet. See
-  `runs/r04_placement.rst`.
-- The design is about 76,000 cells against the 50,000 planned, mostly
-  registers required by the plan (the write buffer alone is 6,144 bits).
-  `OUTSTANDING` was set to 16, the low end of its range.
-- No clock tree, routing, GDS or full sign-off run yet. A trial of the stock
-  tree put the divided clocks about 900 ps deep, so the project needs its own
-  tree for them.
+- F1 is in detailed routing at this commit; GDS, the whole `signoff` run,
+  the own checks on the final layout and `runs/signoff.csv` follow from it.
+- Setup misses by 139 ps on the enable pins of clock gate clones, worst from
+  `lf_ready` to the skid-register gate's clones (`runs/r06_release_run.rst`).
+  The remedy, a registered enable, is an RTL change after freeze.
+- The clock tree misses the 350 ps insertion cap of clk_core by about 50 ps
+  and the 80 ps skew by about 20 ps (estimate); the ring's test clock lands
+  about 70 ps late in shift mode, so review finding R7 stays open
+  (`runs/r05_clock_tree.rst`).
+- Static IR drop with the SoC's feed points (review finding R8) has not run.
 - Prediction blocks smaller than 8 samples in either direction are not
   supported (see the specification).
-- RTL freeze is not declared.
+- The cell count is about 67,000 at synthesis against the 50,000 planned,
+  mostly registers that the plan requires (the write buffer alone is 6,144
+  bits); `OUTSTANDING` is 16, the low end of its range.
 
 ## Building and testing
 
@@ -68,12 +103,14 @@ docutils, and `rumur` for the Murphi models. `build/` holds every result.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs packages, then `make ci` |
-| `make ci` | model test, own checks against their bad cases, four-state simulation, `signoff` lock, design, bench, coverage and mutants, the flow through global placement, `signoff --early` on that database, and the floorplan check |
+| `make ci` | model test, own checks against their bad cases, four-state simulation, `signoff` lock, design, bench, coverage and mutants, the flow through detailed placement, `signoff --early` on that database, and the floorplan check |
 | `make bench` | the testbench through `signoff` |
 | `make model` | the Murphi models and their wrong variants (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | flow stages |
-| `make check-own` | the own checks on the final layout |
-| `make signoff` | every stage to GDS, then the whole `signoff` run and the own checks |
+| `make check-own` | the own checks on the final layout: clock insertion, skew and crossings per mode and corner, the crossing table, SLVT share, utilization at the floorplan, four-state simulation and the scan shift simulation |
+| `make check-own-catches` | each own check against its bad case |
+| `make power-sources` | writes the power sources' feed points from the floorplan into `signoff/myeik_ibc.toml` |
+| `make signoff` | every stage to GDS, the feed point check, the whole `signoff` run (recording `runs/signoff.csv`) and the own checks |
 
 Documents: `doc/spec.rst` (the specification with floorplan and clocking),
 `doc/interface.rst` (ports, command word, beat orders, ring registers,
