@@ -92,8 +92,9 @@ README names, or open where it has not run yet.
        lands about 70 ps after the core's mean, and shift-mode hold at FF
        missed by up to 27 ps on the first stages of the ring synchronizers
        and by 74 ps on the ring reset synchronizer's asynchronous pins
-       (``runs/r06_release_run.rst``); the extracted result comes from the
-       whole run
+       (``runs/r06_release_run.rst``); after global route the shift-mode
+       skew was 154 ps at SS (estimate). F1 stopped in detailed routing, so
+       no extracted shift-mode result exists
    * - R8
      - With supply pins on M6 under M7 signals the SoC could feed them only
        at the block edges, and the macros alone dropped about 4.6% at the
@@ -104,7 +105,8 @@ README names, or open where it has not run yet.
      - ``signoff`` ir check with the M7 feed points
      - open: the feed points are written from the floorplan
        (``scripts/power_sources.py``, 66 on VDD and 69 on VSS); the check
-       runs in release run F1's whole sign-off
+       has not run, since release run F1 stopped in detailed routing before
+       a final netlist existed
    * - R9
      - Return buffers under the bank columns need 42 + 10 + 42 + 10 + 33.6
        = 137.6 um of a 134 um core height, and turning them by 90 degrees

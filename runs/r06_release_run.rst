@@ -110,3 +110,47 @@ arrives 64 ps before the registers' mean and which need 54 ps of set-up.
 Cloning the gate spread its enable; the remedy is in the RTL (a registered
 enable for the skid and output registers), which is frozen, so it is listed
 in ``signoff/pending``.
+
+Detailed route (stopped)
+------------------------
+
+The database after global route holds 90,299 instances and 23,535 um2, 65%
+of the core (54% at the floorplan): the tree's 2,832 gates and 370 buffers,
+and hold buffers from both repairs. ``signoff run --early`` on it
+(``5_1_grt.odb``) passed lock, placement (taps), sdc, constrained and
+exceptions. Detailed routing on ten threads then gave, after its first pass
+(54 minutes, 35 GB)::
+
+   [INFO DRT-0199]   Number of violations = 72903.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0   8083    636   4487    121   2351     49    516     36    306      4     28
+   eolKeepOut           0  13071      0   5670      0   5569      0    564      0     84      0      6
+   Recheck             63   6327      0   5080      0   2212      0    896      0    294      0     46
+   Total wire length = 1319759 um.
+
+and 57,102 at 30% of the second pass. At about 50 minutes a pass it could
+not end within the session, so the run was stopped there: F1 has no routed
+database, no GDS and no whole ``signoff`` run. The violations sit mostly on
+M2 to M4 (end-of-line keep-outs and shorts), where the cells are densest. The
+next run must lower the density the router sees: fewer hold buffers (most
+hold repair was on scan paths between clock leaves, so the leaf skew and the
+chain order come first), no scan-enable-free hold repair in the functional
+mode for paths that only shift mode times, and cell padding for pin access.
+
+Own checks on the global-route database
+---------------------------------------
+
+``scripts/clock_tree.tcl`` on ``5_1_grt.odb`` with placement parasitics
+(estimates, which the script never passes) failed 14 targets::
+
+   func slow: insertion delay 400.0 ps on clk_core (core branch) at u_core.u_res_in.fifo[2][357]$_DFFE_PP_/CLK, limit 350
+   func slow: skew 97.4 ps within clk_core, limit 80
+   func slow: skew 119.5 ps within clk_mem, limit 80
+   func slow: skew 93.8 ps within clk_cmd, limit 80
+   shift slow: skew 154.4 ps within clk_core, limit 80
+   func slow: skew 88.0 ps from clk_core to clk_mem (...), limit 80
+   func slow: skew 89.6 ps from clk_mem to clk_core (...), limit 80
+
+In shift mode the ring's registers arrive at 266 to 298 ps at FF against
+216 to 291 ps for the core's, the late tap above. ``scripts/slvt_share.py``
+on the netlist of the same database: 6.75% of cells are SLVT (limit 25%).

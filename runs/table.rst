@@ -19,7 +19,8 @@ P2     work tree            placement       +20       0               n/a     n/
 P3     bf62331              placement       -2        -5              n/a     n/a       n/a    21,729      r04
 F1a    ed7af4d              clock tree      -82       -2,797          n/a     n/a       n/a    n/a         r06
 F1     2fb8f32              clock tree      -83       -4,017          -71     n/a       n/a    n/a         r06
-F1     fe1172e              global route    -139      -14,049         met     0         n/a    n/a         r06
+F1     fe1172e              global route    -139      -14,049         met     0         n/a    23,535      r06
+F1     fefbda4              detailed route  n/a       n/a             n/a     n/a       72903  23,535      r06
 =====  ===================  ==============  ========  ==============  ======  ========  =====  ==========  ================
 
 S2 and P2 ran on a work tree between 9df4315 and bf62331, with the clock
@@ -27,4 +28,5 @@ gating and part of the RTL changes of bf62331. P3 is the CI run of the
 landed commit on a clean clone. F1a and F1 are the release run, ``make
 signoff`` in a clean clone; F1a stopped in the hold repair after the tree,
 and F1 went on from the tree with the fixes (r06 names the commit of each
-stage). Bench runs that decided something are in r02 (throughput) and r03 (mutants).
+stage). F1 was stopped in the second pass of detailed routing; its DRC
+figure is the router's count after the first pass. Bench runs that decided something are in r02 (throughput) and r03 (mutants).

@@ -12,15 +12,17 @@ block is one flat level, `myeik_ibc`, in ASAP7 at a 1.0 GHz core clock, with
 
 The picture is F1's design after the clock tree (banks in orange, cells in
 blue, M7 supply straps in red, the M5 and M6 grid faint). **The block is not
-signed off**: release run F1 (`make signoff` in a clean clone) is in detailed
-routing at this commit, and the misses known so far are listed below and in
-`signoff/pending`.
+signed off and has no GDS.** Release run F1 (`make signoff` in a clean clone)
+reached global routing with no overflow; detailed routing left 72,903
+violations after its first pass of 54 minutes and was stopped in its second,
+so no routed database, GDS or whole `signoff` run exists. The misses known so
+far are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 Function figures come from the CI run of `2fb8f32` (the RTL of `fd3f8d7`),
 layout figures from release run F1: `make signoff` in a clean clone, started
-on `ed7af4d` and continued on `fefbda4` (see `runs/r06_release_run.rst` for
+on `ed7af4d`, continued on `fefbda4` and stopped in detailed routing (see `runs/r06_release_run.rst` for
 which stage ran on which commit). The design is one flat level, so the flat
 timing of the whole block is the level's own. Runs are listed in
 [runs/table.rst](runs/table.rst).
@@ -34,21 +36,23 @@ timing of the whole block is the level's own. Runs are listed in
 | mutants | 26 of 30, 14 of 20 control | passed | `signoff --only mutants`, CI of `2fb8f32` | met |
 | cells | about 50,000 planned, ceiling 100,000 | 67,018 after synthesis | F1 | over plan |
 | outline | 1.6:1 at 54% starting utilization | die 244.442 x 152.675 um, 54.00% | F1 | met |
-| clk_core insertion, SS | 350 ps | 400 ps (estimate after the tree) | F1 | missed |
+| clk_core insertion, SS | 350 ps | 400 ps (estimate after global route) | F1 | missed |
 | clk_mem, clk_cmd insertion, SS | 420 ps | 399 and 379 ps (estimate) | F1 | met on the estimate |
-| skew within a clock | 80 ps | 98 ps on clk_core (estimate) | F1 | missed |
+| skew within a clock | 80 ps | 97 ps clk_core, 120 ps clk_mem, 94 ps clk_cmd, 154 ps in shift mode (estimate) | F1 | missed |
 | divided clocks at crossings | within 80 ps of the core | up to 90 ps (estimate) | F1 | missed |
 | setup at SS | no negative slack | -139 ps on 164 gate-enable endpoints, after global route | F1 | missed |
 | hold | no negative slack | met with a 15 ps margin, after global route | F1 | met before extraction |
 | global routing | no overflow | 0 | F1 | met |
-| SLVT share | at most 25% of cells | 4.8% at synthesis (P3) | P3 | open until final |
-| static IR drop | 3% per rail | not run yet | | open |
-| routing layers | signals on M1 to M7 | MAX_ROUTING_LAYER = M7 | | open until routed |
-| DRC, LVS, antennas | clean | not run yet | | open |
+| detailed routing | no violation | 72,903 after the first pass; stopped | F1 | missed |
+| SLVT share | at most 25% of cells | 6.75% on the global-route netlist | F1 | met before the final netlist |
+| static IR drop | 3% per rail | not run (no final netlist) | | open |
+| routing layers | signals on M1 to M7 | MAX_ROUTING_LAYER = M7; no routed database | | open |
+| DRC, LVS, antennas, whole `signoff` run | clean | not run (no GDS) | | open |
+| constraints (`signoff --early`) | sdc, constrained, exceptions, taps | all passed on `5_1_grt.odb` | F1 | met |
 
-The clock figures are `scripts/clock_tree.tcl` on F1's `4_cts.odb` with
+The clock figures are `scripts/clock_tree.tcl` on F1's `5_1_grt.odb` with
 parasitics estimated from placement, which the script itself never passes;
-the routed and extracted figures come from `make check-own` once F1 ends.
+routed and extracted figures need a routed database.
 
 ## RTL freeze
 
@@ -77,8 +81,13 @@ overflow, and the project's own checks with their bad cases.
 
 Open, each with its figure and cause in `signoff/pending`:
 
-- F1 is in detailed routing at this commit; GDS, the whole `signoff` run,
-  the own checks on the final layout and `runs/signoff.csv` follow from it.
+- Detailed routing does not converge in time: 72,903 violations after the
+  first pass (54 minutes on ten threads), mostly end-of-line keep-outs and
+  shorts on M2 to M4, where the cells after repair fill 65% of the core.
+  So there is no GDS, no whole `signoff` run in either mode, no run of the
+  own checks on a final layout and no `runs/signoff.csv`; `make signoff`
+  from a clean checkout was run once (F1) and ended there. The next run
+  must cut the density the router sees (`runs/r06_release_run.rst`).
 - Setup misses by 139 ps on the enable pins of clock gate clones, worst from
   `lf_ready` to the skid-register gate's clones (`runs/r06_release_run.rst`).
   The remedy, a registered enable, is an RTL change after freeze.
@@ -87,6 +96,9 @@ Open, each with its figure and cause in `signoff/pending`:
   about 70 ps late in shift mode, so review finding R7 stays open
   (`runs/r05_clock_tree.rst`).
 - Static IR drop with the SoC's feed points (review finding R8) has not run.
+- The hold repair added several thousand buffers, most on scan paths
+  between clock leaves in the functional mode, where the flow leaves
+  `scan_en` free; they are a large part of the density above.
 - Prediction blocks smaller than 8 samples in either direction are not
   supported (see the specification).
 - The cell count is about 67,000 at synthesis against the 50,000 planned,
