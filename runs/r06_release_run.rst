@@ -135,7 +135,9 @@ M2 to M4 (end-of-line keep-outs and shorts), where the cells are densest. The
 next run must lower the density the router sees: fewer hold buffers (most
 hold repair was on scan paths between clock leaves, so the leaf skew and the
 chain order come first), no scan-enable-free hold repair in the functional
-mode for paths that only shift mode times, and cell padding for pin access.
+mode for paths that only shift mode times, and cell padding for pin access. Of the 10,319 buffers named ``hold*`` in
+``5_1_grt.odb``, followed down their chains by our own odb script, 5,197
+end on scan inputs, 120 on SRAM pins and 5,002 on other pins.
 
 Own checks on the global-route database
 ---------------------------------------
