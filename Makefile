@@ -12,7 +12,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth floorplan global-place place cts route final early check-floorplan check-floorplan-catches picture
+.PHONY: synth floorplan global-place place cts grt route final early check-floorplan check-floorplan-catches picture
 
 # Flow stages
 synth:
@@ -27,13 +27,37 @@ global-place:
 place:
 	$(ORFS) place
 
+# The flow runs on the slow corner alone, and hold is repaired at the fast corner alone in a
+# session of its own after the tree and after global routing (flow/scripts/hold_fast.tcl).
+CTS_HOLD = $(RESULTS)/4_2_hold_fast.done
+GRT_HOLD = $(RESULTS)/5_1_hold_fast.done
+HOLD_FAST = $(ORFS) run RUN_SCRIPT=flow/scripts/hold_fast.tcl CORNERS=fast
+
 cts:
+	$(ORFS) $(RESULTS)/4_1_cts.odb
+	$(MAKE) $(CTS_HOLD)
 	$(ORFS) cts
 
-route:
+$(CTS_HOLD): $(RESULTS)/4_1_cts.odb flow/scripts/hold_fast.tcl
+	rm -f $@.ok
+	$(HOLD_FAST) HOLD_STAGE=cts HOLD_DONE=$(abspath $@).ok RUN_LOG_NAME_STEM=4_2_hold_fast
+	test -f $@.ok
+	mv $@.ok $@ && touch $@
+
+grt: cts
+	$(ORFS) $(RESULTS)/5_1_grt.odb
+	$(MAKE) $(GRT_HOLD)
+
+$(GRT_HOLD): $(RESULTS)/5_1_grt.odb flow/scripts/hold_fast.tcl
+	rm -f $@.ok
+	$(HOLD_FAST) HOLD_STAGE=grt HOLD_DONE=$(abspath $@).ok RUN_LOG_NAME_STEM=5_1_hold_fast
+	test -f $@.ok
+	mv $@.ok $@ && touch $@
+
+route: grt
 	$(ORFS) route
 
-final:
+final: route
 	$(ORFS) finish
 
 # Constraints and taps on the placed design

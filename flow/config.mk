@@ -25,8 +25,12 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Corners
+# The flow's sessions load the slow corner alone: with both loaded, a divided clock takes the
+# other corner's latency up to its gate (scripts/hold_fast.tcl gives the figures). Hold is
+# repaired at the fast corner alone by scripts/hold_fast.tcl, which the Makefile runs with
+# CORNERS=fast after the tree and after global routing.
 export CORNER = WC
-export CORNERS = slow fast
+export CORNERS = slow
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export LAYER_PARASITICS_FILE = $(HOOKS)/parasitics.tcl
@@ -64,7 +68,12 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(HOOKS)/pdn.tcl
 
 # Placement
-export PLACE_DENSITY = 0.60
+# Cells fill 46% of the area that the macros leave free at placement and 54% after repair.
+# At a target density of 0.60, release run F1 left the core's edges empty and packed 140 of
+# 300 bins of 10 um to 60-79% after global-route repair, where detailed routing broke down
+# (72,903 violations in the first iteration, M2 to M4). A target just above the mean spreads
+# the cells over the whole free area.
+export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOKS)/scan_chains.tcl
 export PRE_IO_PLACEMENT_TCL = $(HOOKS)/pins.tcl
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks

@@ -1,0 +1,66 @@
+# Hold repair at the fast corner alone, run by the Makefile with CORNERS=fast after the clock
+# tree (HOLD_STAGE=cts, on 4_1_cts.odb) and after global routing (HOLD_STAGE=grt, on
+# 5_1_grt.odb, with incremental global routing). It writes the database back in place and
+# leaves HOLD_DONE behind only when it got to the end.
+#
+# Why a session of its own: with the slow and the fast corner loaded in one session, OpenSTA
+# gives a divided clock the other corner's latency up to its gate. On release run F1's clock-tree
+# database, clk_mem reached u_fs_request.c_base_cr[21] at 345.6 ps in the fast corner of a
+# two-corner session and at 287.2 ps with the fast corner alone; in the slow corner it read
+# 293.5 ps against 344.1 ps alone. The flow therefore repaired hold misses that do not exist on
+# paths into the divided clocks, missed real ones on paths out of them, and judged setup across
+# them 50 ps off. The flow runs on the slow corner alone, and this step takes the fast one.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set stage $::env(HOLD_STAGE)
+if {$stage eq "cts"} {
+  load_design 4_1_cts.odb 4_cts.sdc
+  set out $::env(RESULTS_DIR)/4_1_cts.odb
+} elseif {$stage eq "grt"} {
+  load_design 5_1_grt.odb 5_1_grt.sdc
+  set out $::env(RESULTS_DIR)/5_1_grt.odb
+} else {
+  error "HOLD_STAGE must be cts or grt, not '$stage'"
+}
+file delete -force $::env(HOLD_DONE)
+
+# The SDC's port budgets count from the built tree's mean arrival at this corner.
+set ::clock_tree_built 1
+source $::env(MYEIK_SDC)
+set_propagated_clock [all_clocks]
+
+if {$stage eq "cts"} {
+  estimate_parasitics -placement
+} else {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+
+puts "hold_fast: before repair"
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+
+if {$stage eq "grt"} {
+  global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_hold_fast.rpt
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+
+puts "hold_fast: after repair"
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay min -group_path_count 5 -format end -digits 1
+
+write_db $out.tmp
+file rename -force $out.tmp $out
+set f [open $::env(HOLD_DONE) w]
+puts $f "hold repaired at the fast corner on $stage"
+close $f
