@@ -44,13 +44,26 @@ $(CTS_HOLD): $(RESULTS)/4_1_cts.odb flow/scripts/hold_fast.tcl
 	test -f $@.ok
 	mv $@.ok $@ && touch $@
 
+# Both steps after global routing write 5_1_grt.odb in place, so each follows the stage log of
+# the step before it, not the database.
+LOGS = $(FLOW_WORK)/logs/asap7/myeik_ibc/base
+SCAN_GATE = $(RESULTS)/5_1_scan_out_gate.done
+
 grt: cts
 	$(ORFS) $(RESULTS)/5_1_grt.odb
 	$(MAKE) $(GRT_HOLD)
+	$(MAKE) $(SCAN_GATE)
 
-$(GRT_HOLD): $(RESULTS)/5_1_grt.odb flow/scripts/hold_fast.tcl
+$(GRT_HOLD): $(LOGS)/5_1_grt.log flow/scripts/hold_fast.tcl
 	rm -f $@.ok
 	$(HOLD_FAST) HOLD_STAGE=grt HOLD_DONE=$(abspath $@).ok RUN_LOG_NAME_STEM=5_1_hold_fast
+	test -f $@.ok
+	mv $@.ok $@ && touch $@
+
+# scan_out held at 0 outside shift (flow/scripts/scan_out_gate.tcl)
+$(SCAN_GATE): $(GRT_HOLD) flow/scripts/scan_out_gate.tcl
+	rm -f $@.ok
+	$(ORFS) run RUN_SCRIPT=flow/scripts/scan_out_gate.tcl SCAN_GATE_DONE=$(abspath $@).ok RUN_LOG_NAME_STEM=5_1_scan_out_gate
 	test -f $@.ok
 	mv $@.ok $@ && touch $@
 

@@ -105,7 +105,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # The platform's 25% reserve stays for placement; global routing takes 15% (see the hook).
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/fastroute.tcl
-# Detailed routing stops after two iterations: the first of release run F1 took 54 minutes and
-# left 72,903 violations, and the router converges no faster than that here. What remains is
-# reported by sign-off's drc and stands in signoff/pending.
+# Detailed routing stops after its iterations 0 to 2 (the router counts the end iteration in):
+# each takes 40 to 55 minutes on ten threads here (release run F1: 72,903 violations after the
+# first, 19,108 after the second). What remains is reported by sign-off's drc and stands in
+# signoff/pending.
 export DETAILED_ROUTE_END_ITERATION = 2
