@@ -86,15 +86,18 @@ README names, or open where it has not run yet.
      - The divided clocks are clock-gate outputs held open in test, and the
        ring's test clock is a clk_core tap at the core's mean arrival.
      - sign-off timing in shift mode, the project's skew script
-     - open: on the tree of release run F1 (placement estimate) the divider
-       gates held open keep the divided sinks within 90 ps of the core's;
-       the ring's test clock found no tap within 60 um at its target and
-       lands about 70 ps after the core's mean, and shift-mode hold at FF
-       missed by up to 27 ps on the first stages of the ring synchronizers
-       and by 74 ps on the ring reset synchronizer's asynchronous pins
-       (``runs/r06_release_run.rst``); after global route the shift-mode
-       skew was 154 ps at SS (estimate). F1 stopped in detailed routing, so
-       no extracted shift-mode result exists
+     - open: in release run F1's whole sign-off run on the final layout
+       (extracted, ``runs/r06_release_run.rst``) shift mode misses hold by
+       21 to 26 ps on the first stage of the ring synchronizers
+       (``u_ring_node.u_sync_config_ack.chain[0]`` from
+       ``u_ring_core.config_ack``) and removal by 68 to 110 ps at the ring
+       reset synchronizer's asynchronous pins; the project's skew script
+       reads 164 ps of skew within clk_core in shift mode at SS (127 ps at
+       FF), with the ring's registers at 390 to 439 ps against the core's
+       306 to 446 ps: the ring's test clock found no tap within 60 um at its
+       target and lands about 70 ps late, and the core's own spread is over
+       the limit too. The divider gates held open keep the divided sinks
+       within the core's spread
    * - R8
      - With supply pins on M6 under M7 signals the SoC could feed them only
        at the block edges, and the macros alone dropped about 4.6% at the
@@ -104,9 +107,13 @@ README names, or open where it has not run yet.
        feed points on them as the sources.
      - ``signoff`` ir check with the M7 feed points
      - open: the feed points are written from the floorplan
-       (``scripts/power_sources.py``, 66 on VDD and 69 on VSS); the check
-       has not run, since release run F1 stopped in detailed routing before
-       a final netlist existed
+       (``scripts/power_sources.py``, 66 on VDD and 69 on VSS) and checked
+       against it in ``make signoff``; in release run F1's whole sign-off
+       run the ir check could not compute a drop, because the workload run
+       that gives the activity failed on the final netlist (``scan_out``
+       toggled outside shift, see ``runs/r06_release_run.rst``). The flow
+       now gates ``scan_out`` with ``scan_en``; the check runs again on the
+       next final layout
    * - R9
      - Return buffers under the bank columns need 42 + 10 + 42 + 10 + 33.6
        = 137.6 um of a 134 um core height, and turning them by 90 degrees

@@ -23,7 +23,7 @@ port                    dir    width   clock       meaning
 ``test_mode``           in     1       static      1 in scan shift and capture
 ``scan_en``             in     1       clk_core    scan shift enable
 ``scan_in``             in     16      clk_core    scan chain inputs
-``scan_out``            out    16      clk_core    scan chain outputs (0 in the RTL)
+``scan_out``            out    16      clk_core    scan chain outputs, 0 while scan_en is 0
 ``cmd_valid``           in     1       clk_cmd     command offered
 ``cmd_data``            in     64      clk_cmd     command word
 ``cmd_ready``           out    1       clk_cmd     command taken when valid and ready

@@ -18,7 +18,10 @@ clock tree                      ``2fb8f32``
 global route (first start)      ``2fb8f32``  stopped after ten extra iterations, see below
 global route (second start)     ``f3966ed``  stopped: the new reserve was set where the floorplan
                                              reads it, not where global routing does
-global route to GDS, signoff    ``fefbda4``
+global route, first detailed    ``fefbda4``  stopped in the second iteration, see below
+route
+detailed route to GDS,          ``8250625``  the same stages again from ``5_1_grt.odb``, with
+whole signoff, own checks                    detailed routing capped at its iterations 0 to 2
 ==============================  ===========  ====================================================
 
 F1a: hold repair after the tree
@@ -156,3 +159,92 @@ Own checks on the global-route database
 In shift mode the ring's registers arrive at 266 to 298 ps at FF against
 216 to 291 ps for the core's, the late tap above. ``scripts/slvt_share.py``
 on the netlist of the same database: 6.75% of cells are SLVT (limit 25%).
+
+Detailed route to GDS, the whole sign-off run and the own checks
+----------------------------------------------------------------
+
+``8250625`` caps detailed routing at its iterations 0 to 2
+(``DETAILED_ROUTE_END_ITERATION = 2``; the router counts the end iteration
+in). ``make signoff NUM_CORES=10`` in the same clone then started again from
+``5_1_grt.odb``. The first iteration repeated the figure above exactly
+(72,903), and the next two ended at::
+
+   [INFO DRT-0199]   Number of violations = 19108.
+   [INFO DRT-0199]   Number of violations = 16377.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    636      0    257      0     38      0      4      0
+   EOL                  0    642      0    475      0    484      0     49      0     15      0      0
+   Metal Spacing      231    337      0   2181      0    479      0     45      0     15      0      0
+   Short                0    791     60    915     13    726     14     76      1     16      0      1
+   eolKeepOut           0   2635      0   1498      0   2278      0    280      0     51      0      0
+   5_2_route                       8629          37333 c309dd765bf767746c47
+
+(2 hours 24 minutes and 37 GB for the three iterations.) The flow went on
+to fill, the final report and ``6_final.gds``, so F1 has a GDS with these
+violations in it. The layout with its wires is ``runs/f1_routed.png``:
+signal wires on M7 (red, like the supply straps) run over the bank columns,
+where the macros block M1 to M4.
+
+The whole ``signoff run signoff/myeik_ibc.toml --record`` took 35 minutes
+and ended::
+
+   SIGNOFF FAIL myeik_ibc (not signed off): 10 passed; failed: equiv, rtl, placement, macros, grid, antenna, corners, parasitics, record; open: gatesim, structure, crossings, routing, power, ir, drc, lvs, slack, clocks, electrical
+
+Every ``failed`` there is a row of ``signoff/pending`` that had been
+written before a routed database existed and whose check now passes
+("nothing fails under the pending row ...: remove the row"): equivalence,
+the RTL comparison, placement, macros, grid, antennas, corners, parasitics
+and the record. The open checks, with the figures that ``signoff/pending``
+now gives:
+
+===========  =========================================================================
+check        F1, whole run on ``6_final``
+===========  =========================================================================
+gatesim      every run fails on the final netlist: ``scan_out 3378 outside scan
+             mode``; all pass on the synthesized netlist
+structure    ``axi_arid[4]`` constant, ``axi_rid[4]`` and ``cmd_data[7:0]`` unread
+crossings    ``scan_out[15]`` takes a ring register (the end of chain 15)
+routing      16,377 violations left by detailed routing
+drc          13 rules beyond a stock block's (M4.S.2 348 markers, M4.S.1 216, ...)
+lvs          1,003 shorts, where routing left them
+power, ir    not computed: the workload run fails on the final netlist
+slack        setup -262 ps at SS (897 endpoints, clone enables); shift-mode
+             removal -110 ps and hold -26 ps at the ring synchronizers
+clocks       port skew 56 ps (limit 50); clock slew 179 ps at TT (limit 60)
+electrical   data slew up to 556 ps at SS on 1,298 pins (limit 320)
+===========  =========================================================================
+
+``runs/signoff.csv``, written by the run itself (``--record``), holds its figures (setup -0.262 ns, hold
+-0.110 ns, 67,004 cells at synthesis, 14,350 um2 of cells, 1.316 m of
+wire).
+
+Three causes lie in the flow, not in the routing:
+
+- The stitched chains drive ``scan_out`` in functional mode, where the RTL
+  ties it to 0 and the testbench checks that it stays 0. That failed every
+  gate-level run, and with it the activity for power and IR drop, and it
+  made ``scan_out[15]`` a crossing out of the ring domain. Each
+  ``scan_out`` is now the AND of its chain and ``scan_en``
+  (``flow/scripts/scan_out_gate.tcl``, r07).
+- ``test_mode`` is held at 0 by case analysis in the flow's SDC, so the
+  resizer never buffered its net, which reaches the SE pin of every clock
+  gate clone: 506 ps of slew there. Not yet changed.
+- ``axi_arid[4]``, ``axi_rid[4]`` and ``cmd_data[7:0]`` are fixed or
+  unread by the specification (16 outstanding reads; reserved command
+  bits), and are now listed under ``[[allow]]`` with that reason.
+
+The own checks (``make check-own``) ran on the final layout:
+``scripts/clock_tree.tcl`` failed 14 targets (insertion up to 446 ps on
+clk_core at SS against 350; skew 140 ps within clk_core, 122 within clk_mem
+and 105 within clk_cmd at SS against 80; 164 ps in shift mode; crossings up
+to 106 ps against 80; the ring registers in shift mode at 390 to 439 ps at
+SS against the core's 306 to 446), and wrote the crossing table
+(``build/own/crossings.rst``: worst setup -47 ps from clk_core to clk_mem
+and -45 ps back at SS); the SLVT share was 7.30% (limit 25%), the
+utilization at the floorplan 54.00%, and the four-state simulation passed
+with no unknown control output after reset.
+
+A second release run (F2, r07) was running its detailed routing while the
+sign-off run read F1's GDS; the two together ran out of memory and the
+system stopped F2's router 28 minutes in. Since then no sign-off run shares
+the machine with detailed routing.

@@ -21,6 +21,9 @@ F1a    ed7af4d              clock tree      -82       -2,797          n/a     n/
 F1     2fb8f32              clock tree      -83       -4,017          -71     n/a       n/a    n/a         r06
 F1     fe1172e              global route    -139      -14,049         met     0         n/a    23,535      r06
 F1     fefbda4              detailed route  n/a       n/a             n/a     n/a       72903  23,535      r06
+F1     8250625              GDS, sign-off   -262      -52,280         -110    0         16377  23,339      r06
+F2     57a5e6a              clock tree      -121      -3,735          met     n/a       n/a    n/a         r07
+F2     57a5e6a              global route    -49       -439            -38     0         n/a    23,699      r07
 =====  ===================  ==============  ========  ==============  ======  ========  =====  ==========  ================
 
 S2 and P2 ran on a work tree between 9df4315 and bf62331, with the clock
@@ -29,4 +32,11 @@ landed commit on a clean clone. F1a and F1 are the release run, ``make
 signoff`` in a clean clone; F1a stopped in the hold repair after the tree,
 and F1 went on from the tree with the fixes (r06 names the commit of each
 stage). F1 was stopped in the second pass of detailed routing; its DRC
-figure is the router's count after the first pass. Bench runs that decided something are in r02 (throughput) and r03 (mutants).
+figure is the router's count after the first pass. F1 on ``8250625`` went
+on from ``5_1_grt.odb`` to GDS; its WNS and hold are the whole ``signoff``
+run's (extracted, SS; TNS is the sum over the 897 missing endpoints, hold
+the worst of hold and removal in either mode, here removal in shift mode),
+its DRC the router's count after three iterations, and its area the
+sign-off's cell area plus the macros. F2 (r07) times with the slow corner
+alone in the flow; its hold is the fast-corner step's worst after its
+repair. Bench runs that decided something are in r02 (throughput) and r03 (mutants).

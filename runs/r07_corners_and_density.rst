@@ -1,0 +1,119 @@
+Release run F2: one corner a session, and placement spread
+==========================================================
+
+Two findings on release run F1's databases decided the changes of F2. Both
+were read in OpenROAD sessions of this project's own (the commands are
+below); F2 is ``make signoff`` in a fresh clone of the commit that carries
+the changes.
+
+Finding 1: a two-corner session mixes the divided clocks' latency
+-----------------------------------------------------------------
+
+The hold repair after F1's tree ended at -71.4 ps on
+``u_fs_request.c_base_cr[21]$_DFFE_PP_/SI`` (r06). The same database
+(``4_1_cts.odb``, placement parasitics, the functional SDC with the scan
+enable free) was timed three ways:
+
+=======================================  ===============  ================  ==========
+session                                  clk_core launch  clk_mem capture   hold slack
+=======================================  ===============  ================  ==========
+slow and fast loaded, fast corner path   210.0 ps         345.6 ps          -69.9 ps
+fast corner alone                        210.0 ps         287.2 ps          +3.8 ps
+=======================================  ===============  ================  ==========
+
+and for set-up into the same register:
+
+=======================================  ================
+session                                  clk_mem capture
+=======================================  ================
+slow and fast loaded, slow corner path   293.5 ps
+slow corner alone                        344.1 ps
+=======================================  ================
+
+With both corners loaded, OpenSTA gives a generated clock the other
+corner's latency up to its clock gate; the master clock's own paths are
+timed right. Swapping the order of the corners, or naming the gate's clock
+pin as the generated clock's source, changed nothing. The flow therefore
+repaired hold misses that do not exist on paths into clk_mem and clk_cmd
+(up to 58 ps too large), missed real ones on paths out of them, and judged
+set-up across them about 50 ps off. With the fast corner alone, F1's
+clock-tree database had a worst hold slack of -2.6 ps and 144 endpoints
+under the 15 ps margin, where the two-corner repair had counted 5,365 and
+stopped at -71 ps.
+
+Fix (``flow/config.mk``, ``Makefile``, ``flow/scripts/hold_fast.tcl``):
+the flow's sessions load the slow corner alone (``CORNERS = slow``), and
+hold is repaired at the fast corner alone, in a session of its own, after
+the tree (on ``4_1_cts.odb``) and after global routing (on
+``5_1_grt.odb``, with incremental global routing). Tried on copies of F1's
+databases, the step found 144 and 123 endpoints and inserted 143 and 118
+buffers, ending at +14.4 ps and +5.6 ps of hold slack at the fast corner.
+Sign-off times one corner at a time, as these sessions do.
+
+Finding 2: placement packed to the target density, and repair packed it further
+----------------------------------------------------------------------------------
+
+At placement F1's cells filled 45.8% of the area that the macros leave free
+(12,350 um2 of 26,988 um2), and 53.9% after the repair at global route
+(14,547 um2). The placer's target density was 0.60, so it left the core's
+edges empty (``runs/cts.png``) and packed the rest. Binned in squares of
+10 um (bins with at least 30 um2 free of macros):
+
+=============  =================  ===================
+cell density   bins, placement    bins, global route
+=============  =================  ===================
+0-39%          99                 64
+40-59%         141                96
+60-79%         60                 140
+=============  =================  ===================
+
+Detailed routing broke down where the bins were full: 72,903 violations after
+its first iteration, nearly all on M2 to M4 (end-of-line keep-outs 24,964,
+shorts 16,617, spacing and rechecks the rest). F2 places at a target
+density of 0.50, just above the mean, so that the cells and what the
+repairs add spread over the whole free area.
+
+F2: the run
+-----------
+
+F2 is ``make grt NUM_CORES=4`` and then ``make signoff NUM_CORES=12`` in a
+fresh clone of ``57a5e6a``; ``0c28547`` (the ``scan_out`` gates, r06) was
+pulled into it before detailed routing.
+
+===========================  ==========================  ==========================
+                             F1                          F2
+===========================  ==========================  ==========================
+placement density target     0.60                        0.50
+10 um bins at 60-79%,        140 of 300                  66 of 300
+global route
+cells after global route     14,547 um2, 53.9% of free   14,711 um2, 54.5% of free
+buffers named ``hold*``      10,319                      6,957
+setup after the tree's       -83 ps (two corners)        -121 ps (slow corner)
+repair
+setup after global route     -139 ps, 164 endpoints      -49 ps, 29 endpoints
+repair
+global route                 25 extra iterations,        18 extra iterations,
+                             1.519 m, no overflow        1.627 m, no overflow
+===========================  ==========================  ==========================
+
+After the tree the fast-corner step found 4,549 endpoints under the 15 ps
+margin (worst -26.4 ps, most of them scan inputs of neighbours on a chain)
+and inserted 3,927 buffers; the slow-corner repair in the tree's own
+session had added 490. After global routing the slow-corner repair inserted
+364 and the fast-corner step found 2,264 endpoints (worst -96.3 ps on
+``u_core.u_cmd_intake.covered_prev[24]``: global-route parasitics moved
+clk_cmd later than the placement estimate had) and inserted 2,176, ending
+at -37.7 ps on ``u_core.u_res_in.port_data[23]`` with six endpoints below
+zero after the incremental reroute.
+
+The worst setup endpoint after the global-route repair is an ``lf_data``
+output port (-49 ps; 29 endpoints miss), where F1's was a clock gate
+clone's enable: the spread placement put the loop-filter port's output
+registers further from their pins (their QN pins drove 22 fF at 280 ps of
+slew before the repair).
+
+Detailed routing began on ``5_1_grt.odb`` while F1's sign-off run read F1's
+GDS; the two ran out of memory, and the system stopped F2's router 28
+minutes into its first iteration (``Command terminated by signal 9``, peak
+28 GB). The ``scan_out`` gates were then added (``5_1_scan_out_gate``) and
+detailed routing started again on its own.
