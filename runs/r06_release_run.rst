@@ -226,9 +226,13 @@ Three causes lie in the flow, not in the routing:
   made ``scan_out[15]`` a crossing out of the ring domain. Each
   ``scan_out`` is now the AND of its chain and ``scan_en``
   (``flow/scripts/scan_out_gate.tcl``, r07).
-- ``test_mode`` is held at 0 by case analysis in the flow's SDC, so the
-  resizer never buffered its net, which reaches the SE pin of every clock
-  gate clone: 506 ps of slew there. Not yet changed.
+- The clock gate clones share their gate's tie-low test enable
+  (``clock_prep.tcl``), so each tie cell that the floorplan had placed for
+  one gate reached about 60 SE pins across the die; repair buffered those
+  nets as long wires (``wire16771``, a BUFx24, drives 69 SE pins): 506 ps of
+  slew. ``post_cts.tcl`` now runs ``repair_tie_fanout`` again before its
+  repair, so every SE pin gets its own tie cell; F2's tree was built before
+  that change.
 - ``axi_arid[4]``, ``axi_rid[4]`` and ``cmd_data[7:0]`` are fixed or
   unread by the specification (16 outstanding reads; reserved command
   bits), and are now listed under ``[[allow]]`` with that reason.

@@ -13,6 +13,14 @@ source [file join [file dirname [info script]] scan_reorder.tcl]
 source $::env(MYEIK_SDC)
 estimate_parasitics -placement
 
+# The clones also share their gate's tied-low test enable, so one tie cell reached some 60 SE
+# pins across the die, which repair then buffered as a long net (release run F1: 506 ps of slew
+# on those pins after extraction). Every load gets its own tie cell again, as the floorplan gave
+# before the clones existed.
+set tielo_cell [lindex $::env(TIELO_CELL_AND_PORT) 0]
+set tielo_lib [get_name [get_property [lindex [get_lib_cell $tielo_cell] 0] library]]
+repair_tie_fanout -separation $::env(TIE_SEPARATION) $tielo_lib/$tielo_cell/[lindex $::env(TIELO_CELL_AND_PORT) 1]
+
 # The clones share their gate's enable, so enable nets now reach across the die: buffer them
 # for slew and load before timing repair.
 repair_design

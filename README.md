@@ -125,8 +125,10 @@ Open, each with its figure and cause in `signoff/pending` (figures of F1):
   chains drive `scan_out` outside shift; F2 gates each `scan_out` with
   `scan_en`. Without a passing workload run there is no power figure and no
   static IR drop, so review finding R8 stays open.
-- `test_mode` is held by case analysis in the flow, so its net to the clock
-  gate clones' SE pins was never buffered (506 ps of slew).
+- The clock gate clones shared their gate's tie-low test enable, so each
+  tie cell reached about 60 SE pins across the die through a buffered net
+  (506 ps of slew). The flow now gives every load its own tie cell after
+  cloning (`flow/scripts/post_cts.tcl`); F2's tree was built before that.
 - The own scan shift simulation on the final netlist is in `make signoff`;
   its F1 result is in `runs/r06_release_run.rst`.
 - Prediction blocks smaller than 8 samples in either direction are not
