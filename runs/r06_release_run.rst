@@ -245,8 +245,13 @@ to 106 ps against 80; the ring registers in shift mode at 390 to 439 ps at
 SS against the core's 306 to 446), and wrote the crossing table
 (``build/own/crossings.rst``: worst setup -47 ps from clk_core to clk_mem
 and -45 ps back at SS); the SLVT share was 7.30% (limit 25%), the
-utilization at the floorplan 54.00%, and the four-state simulation passed
-with no unknown control output after reset.
+utilization at the floorplan 54.00%, the four-state simulation passed
+with no unknown control output after reset, and the scan shift simulation
+on ``6_final.v`` passed (``SCAN PASS: 16 chains, 21062 flops, 1381 edges at
+100 MHz``, every bit at every ``scan_out`` as shifted in). Each own check
+also rejected its bad case in the same run (``make check-own-catches``).
+``make signoff`` ended with ``power sources exit 0, signoff exit 1, own
+checks exit 2`` (the clock-tree targets).
 
 A second release run (F2, r07) was running its detailed routing while the
 sign-off run read F1's GDS; the two together ran out of memory and the

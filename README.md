@@ -55,6 +55,8 @@ own. Runs are listed in [runs/table.rst](runs/table.rst).
 | LVS | clean | 1,003 shorts (routing); opens, ports, wells pass | F1 sign-off (`lvs`) | missed |
 | antennas, grid, placement, macros, parasitics, corners | pass | passed | F1 sign-off | met |
 | SLVT share | at most 25% of cells | 7.30% | F1, `scripts/slvt_share.py` on `6_final.v` | met |
+| scan chains | 16 balanced chains through every scannable flop, shift on the final netlist | 16 chains of 1,316 to 1,317 flops, 21,062 flops; shift passes at 100 MHz | F1, `scripts/scan_shift.py` on `6_final.v` | met |
+| four-state simulation | no unknown control output after reset | none | F1, `tests/xprop/run.py` | met |
 | static IR drop | 3% per rail | not computed: the workload fails on the final netlist | F1 sign-off (`ir`) | open |
 | routing layers | signals on M1 to M7 | MAX_ROUTING_LAYER = M7; no signal wire above M7 in F1 | F1 | met |
 | constraints | sdc, constrained, exceptions | passed | F1 sign-off | met |
@@ -129,8 +131,6 @@ Open, each with its figure and cause in `signoff/pending` (figures of F1):
   tie cell reached about 60 SE pins across the die through a buffered net
   (506 ps of slew). The flow now gives every load its own tie cell after
   cloning (`flow/scripts/post_cts.tcl`); F2's tree was built before that.
-- The own scan shift simulation on the final netlist is in `make signoff`;
-  its F1 result is in `runs/r06_release_run.rst`.
 - Prediction blocks smaller than 8 samples in either direction are not
   supported (see the specification).
 - The cell count is about 67,000 at synthesis against the 50,000 planned,
