@@ -38,10 +38,17 @@ cts:
 	$(MAKE) $(CTS_HOLD)
 	$(ORFS) cts
 
+# Each step repairs the functional mode, then the shift mode, whose SDC times the ring's
+# registers on clk_core.
+SHIFT_SDC = flow/myeik_ibc_shift.sdc
+
 $(CTS_HOLD): $(RESULTS)/4_1_cts.odb flow/scripts/hold_fast.tcl
-	rm -f $@.ok
+	rm -f $@.ok $@.shift.ok
 	$(HOLD_FAST) HOLD_STAGE=cts HOLD_DONE=$(abspath $@).ok RUN_LOG_NAME_STEM=4_2_hold_fast
 	test -f $@.ok
+	$(HOLD_FAST) HOLD_STAGE=cts HOLD_SDC=$(SHIFT_SDC) HOLD_DONE=$(abspath $@).shift.ok RUN_LOG_NAME_STEM=4_2_hold_fast_shift
+	test -f $@.shift.ok
+	rm -f $@.shift.ok
 	mv $@.ok $@ && touch $@
 
 # Both steps after global routing write 5_1_grt.odb in place, so each follows the stage log of
@@ -55,9 +62,12 @@ grt: cts
 	$(MAKE) $(SCAN_GATE)
 
 $(GRT_HOLD): $(LOGS)/5_1_grt.log flow/scripts/hold_fast.tcl
-	rm -f $@.ok
+	rm -f $@.ok $@.shift.ok
 	$(HOLD_FAST) HOLD_STAGE=grt HOLD_DONE=$(abspath $@).ok RUN_LOG_NAME_STEM=5_1_hold_fast
 	test -f $@.ok
+	$(HOLD_FAST) HOLD_STAGE=grt HOLD_SDC=$(SHIFT_SDC) HOLD_DONE=$(abspath $@).shift.ok RUN_LOG_NAME_STEM=5_1_hold_fast_shift
+	test -f $@.shift.ok
+	rm -f $@.shift.ok
 	mv $@.ok $@ && touch $@
 
 # scan_out held at 0 outside shift (flow/scripts/scan_out_gate.tcl)

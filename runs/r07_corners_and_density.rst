@@ -117,3 +117,21 @@ GDS; the two ran out of memory, and the system stopped F2's router 28
 minutes into its first iteration (``Command terminated by signal 9``, peak
 28 GB). The ``scan_out`` gates were then added (``5_1_scan_out_gate``) and
 detailed routing started again on its own.
+
+After F2's global route: shift-mode hold
+----------------------------------------
+
+F1's whole sign-off run missed hold in shift mode at the ring
+synchronizers (-26 ps at FF) and removal at the ring reset synchronizer:
+the flow times the functional mode only, where the ring runs on its own
+asynchronous clock, so nothing repaired the paths that shift mode times
+between the core and the ring. ``hold_fast.tcl`` now loads the database
+with one mode's SDC alone (the flow's written SDC is left out, since
+sourcing the shift SDC over it crashed OpenSTA in its input-delay seeding:
+``sta::ArrivalVisitor::enqueueRefPinInputDelays``, signal 11), and the
+Makefile runs it for the functional and then the shift mode after the tree
+and after global routing. On a copy of F2's gated ``5_1_grt.odb`` the shift
+pass found 5 endpoints (worst -26.3 ps, 99.7 ps in all) and ended at +14.3
+ps with 5 buffers; a functional pass after it found F2's 30 remaining
+endpoints (worst -37.7 ps) and ended at +13.2 ps with 30 buffers. F2 itself
+routes without these passes.

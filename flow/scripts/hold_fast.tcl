@@ -11,23 +11,34 @@
 # paths into the divided clocks, missed real ones on paths out of them, and judged setup across
 # them 50 ps off. The flow runs on the slow corner alone, and this step takes the fast one.
 
-source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/util.tcl
 
 set stage $::env(HOLD_STAGE)
 if {$stage eq "cts"} {
-  load_design 4_1_cts.odb 4_cts.sdc
   set out $::env(RESULTS_DIR)/4_1_cts.odb
 } elseif {$stage eq "grt"} {
-  load_design 5_1_grt.odb 5_1_grt.sdc
   set out $::env(RESULTS_DIR)/5_1_grt.odb
 } else {
   error "HOLD_STAGE must be cts or grt, not '$stage'"
 }
 file delete -force $::env(HOLD_DONE)
 
-# The SDC's port budgets count from the built tree's mean arrival at this corner.
+# The database with the chosen mode's SDC alone: the flow's written SDC would leave the other
+# mode's clocks and port delays behind.
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $out
+source $::env(LAYER_PARASITICS_FILE)
+
+# The SDC's port budgets count from the built tree's mean arrival at this corner. HOLD_SDC names
+# the mode: the functional SDC (the default) or the shift SDC, where every register runs on
+# clk_core and the ring's synchronizers and the chains' crossings into the ring domain are timed.
 set ::clock_tree_built 1
-source $::env(MYEIK_SDC)
+set sdc $::env(MYEIK_SDC)
+if {[info exists ::env(HOLD_SDC)] && $::env(HOLD_SDC) ne ""} {
+  set sdc $::env(HOLD_SDC)
+}
+puts "hold_fast: $stage with [file tail $sdc]"
+source $sdc
 set_propagated_clock [all_clocks]
 
 if {$stage eq "cts"} {
