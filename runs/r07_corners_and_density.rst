@@ -135,3 +135,23 @@ pass found 5 endpoints (worst -26.3 ps, 99.7 ps in all) and ended at +14.3
 ps with 5 buffers; a functional pass after it found F2's 30 remaining
 endpoints (worst -37.7 ps) and ended at +13.2 ps with 30 buffers. F2 itself
 routes without these passes.
+
+After F2's global route: the loop-filter port registers without a clock gate
+-------------------------------------------------------------------------------
+
+F1's whole sign-off run missed set-up by 262 ps at SS from ``lf_ready`` to
+the enable pins of the clones of the clock gate that Yosys's ``clockgate``
+had put over the loop-filter port register (``lf_data``) and its skid
+entry: ``lf_ready`` arrives 450 ps into the cycle, and a gate's enable must
+also beat the gate's clock, which is earlier than its registers', and its
+54 ps of set-up, on every clone. The RTL needs ``lf_ready`` in that cycle
+(the valid/ready rule), so the change is in synthesis
+(``flow/scripts/synth.tcl``): ``dffunmap -ce-only`` turns the enables of
+those registers into multiplexers before ``clockgate`` runs, and the
+registers are clocked by the tree directly. The pattern had to name the
+top-level wire ``lf_data``, which the flattened port register drives, and
+``clockgate`` with a selection of its own gated nothing at all, since it
+skips a module that is only partly selected. Synthesis of the same RTL then
+gives 111 clock gates instead of 113, 68,133 cells instead of 67,006 and
+19,369 um2 instead of 19,244 (Yosys), 54.3% of the fixed core. F2 was
+synthesized before this change.

@@ -83,7 +83,9 @@ The RTL is frozen at `fd3f8d7`. From there on an RTL change needs a reason
 from a report, a review or a failing test, written in its commit and in
 `runs/`. At freeze the synthesized netlist has 67,018 cells and 19,244 um2
 (Yosys); the floorplan reads 10,438 um2 of cells and 8,989 um2 of macros,
-54.00% of the core. The outline is fixed from then on: die 244.442 x
+54.00% of the core. After release run F2 the loop-filter port registers lost
+their clock gate in synthesis (`flow/scripts/synth.tcl`, same RTL): 68,133
+cells and 19,369 um2. The outline is fixed from then on: die 244.442 x
 152.675 um, core 240.084 x 149.85 um (4,446 sites by 555 rows), written in
 `flow/config.mk`.
 
