@@ -18,27 +18,22 @@ if {$gate_master eq "NULL"} {
   error "scan_out_gate: no AND2x2_ASAP7_75t_R in the libraries"
 }
 
-# scan_en as it leaves its input buffer
-set enable_port [$block findBTerm scan_en]
-if {$enable_port eq "NULL"} {
-  error "scan_out_gate: no scan_en port"
-}
-set enable_net [$enable_port getNet]
-set enable_buffered ""
-foreach iterm [$enable_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    set buffer [$iterm getInst]
-    foreach out [$buffer getITerms] {
-      if {[$out isOutputSignal]} {
-        set enable_buffered [$out getNet]
-      }
+# Each gate sits ahead of the port's output buffer, so the port keeps its buffer, and takes
+# scan_en from the net that feeds the chain's last register's SE pin, a nearby leaf of the
+# enable's own tree. F2, whose gates drove the ports directly from the
+# enable's root net, broke the port-buffer rule and read 1.38 ns of slew on the gates' B pins.
+proc myeik_single_driver {net} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
     }
   }
+  if {[llength $drivers] != 1} {
+    error "scan_out_gate: [$net getName] has [llength $drivers] drivers"
+  }
+  return [lindex $drivers 0]
 }
-if {$enable_buffered eq "" || $enable_buffered eq "NULL" || [llength [$enable_net getITerms]] != 1} {
-  error "scan_out_gate: scan_en does not enter through one input buffer"
-}
-puts "scan_out_gate: scan_en enters through [[lindex [$enable_net getITerms] 0] getInst] onto [$enable_buffered getName]"
 
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
@@ -55,31 +50,44 @@ foreach port [$block getBTerms] {
     continue
   }
   set port_net [$port getNet]
-  set drivers {}
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers $iterm
-    }
-  }
-  if {[llength $drivers] != 1 || [llength [$port_net getITerms]] != 1} {
+  if {[llength [$port_net getITerms]] != 1} {
     error "scan_out_gate: $name is not driven by one cell alone"
   }
-  set driver [lindex $drivers 0]
-  set driver_inst [$driver getInst]
+  # The port's output buffer, and through any buffers before it the chain's last register
+  set port_buffer [[myeik_single_driver $port_net] getInst]
+  if {![string match "BUF*" [[$port_buffer getMaster] getName]]} {
+    error "scan_out_gate: $name is driven by [$port_buffer getName], not by an output buffer"
+  }
+  set buffer_input [lindex [lmap iterm [$port_buffer getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  set chain_end [myeik_single_driver [$buffer_input getNet]]
+  while {![string match "SDF*" [[[$chain_end getInst] getMaster] getName]]} {
+    set inputs [lmap iterm [[$chain_end getInst] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $inputs] != 1} {
+      error "scan_out_gate: $name reaches [[$chain_end getInst] getName], which is no buffer"
+    }
+    set chain_end [myeik_single_driver [[lindex $inputs 0] getNet]]
+  }
+  set register [$chain_end getInst]
+  set enable_local [[$register findITerm SE] getNet]
+  if {$enable_local eq "NULL"} {
+    error "scan_out_gate: [$register getName] has no scan enable"
+  }
 
-  # driver -> new net -> AND2 (A), scan_en -> AND2 (B), AND2 -> port net
-  set chain_net [odb::dbNet_create $block "scan_out_chain_$index"]
-  $driver disconnect
-  $driver connect $chain_net
+  # Only the branch into the output buffer is gated: the net ahead of it keeps its other loads
+  # (the last register of a chain is a working register too).
+  set feed_net [$buffer_input getNet]
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$index"]
   set gate [odb::dbInst_create $block $gate_master $gate_name]
-  set location [$driver_inst getLocation]
+  set location [$port_buffer getLocation]
   $gate setLocation [lindex $location 0] [lindex $location 1]
   $gate setPlacementStatus PLACED
-  [$gate findITerm A] connect $chain_net
-  [$gate findITerm B] connect $enable_buffered
-  [$gate findITerm Y] connect $port_net
+  $buffer_input disconnect
+  [$gate findITerm A] connect $feed_net
+  [$gate findITerm B] connect $enable_local
+  [$gate findITerm Y] connect $gated_net
+  $buffer_input connect $gated_net
   incr gated
-  puts "scan_out_gate: $name now AND of [$driver_inst getName] and scan_en"
+  puts "scan_out_gate: $name: [$port_buffer getName] now takes the AND of [$feed_net getName] (chain end [$register getName]) and [$enable_local getName]"
 }
 if {$gated != 16} {
   error "scan_out_gate: gated $gated scan outputs, expected 16"
