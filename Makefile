@@ -164,6 +164,7 @@ check-own-catches: check-floorplan-catches
 	! tclsh scripts/crossing_table.tcl tests/cases/clock_cut_short $(CATCH)/crossings.csv > $(CATCH)/crossing_cut_short.log && grep -q "func-fast.rpt is not a whole report" $(CATCH)/crossing_cut_short.log
 	! python3 scripts/scan_shift.py tests/cases/scan_broken_chain.v --work $(CATCH)/scan_broken > $(CATCH)/scan_broken.log && grep -q "chain 9 stops after 1 flops" $(CATCH)/scan_broken.log
 	! python3 scripts/scan_shift.py tests/cases/scan_stuck_enable.v --work $(CATCH)/scan_stuck > $(CATCH)/scan_stuck.log && grep -q "chain 4: [0-9]* wrong" $(CATCH)/scan_stuck.log
+	! python3 scripts/scan_shift.py tests/cases/scan_gate_wrong_enable.v --work $(CATCH)/scan_gate > $(CATCH)/scan_gate.log && grep -q "chain 3 stops after 2 flops" $(CATCH)/scan_gate.log
 	! python3 tests/xprop/run.py --work $(CATCH)/xprop --swap rtl/ibc_lf_out.sv=tests/cases/xprop_lf_out_unreset.sv > $(CATCH)/xprop.log && grep -q "XPROP unknown lf_valid" $(CATCH)/xprop.log
 
 # Continuous integration: function, the flow through detailed placement (keep-outs mean nothing

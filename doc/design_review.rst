@@ -86,18 +86,17 @@ README names, or open where it has not run yet.
      - The divided clocks are clock-gate outputs held open in test, and the
        ring's test clock is a clk_core tap at the core's mean arrival.
      - sign-off timing in shift mode, the project's skew script
-     - open: in release run F1's whole sign-off run on the final layout
-       (extracted, ``runs/r06_release_run.rst``) shift mode misses hold by
-       21 to 26 ps on the first stage of the ring synchronizers
-       (``u_ring_node.u_sync_config_ack.chain[0]`` from
-       ``u_ring_core.config_ack``) and removal by 68 to 110 ps at the ring
-       reset synchronizer's asynchronous pins; the project's skew script
-       reads 164 ps of skew within clk_core in shift mode at SS (127 ps at
-       FF), with the ring's registers at 390 to 439 ps against the core's
-       306 to 446 ps: the ring's test clock found no tap within 60 um at its
-       target and lands about 70 ps late, and the core's own spread is over
-       the limit too. The divider gates held open keep the divided sinks
-       within the core's spread
+     - open: in release run F2's whole sign-off run on the final layout
+       (extracted, ``runs/r07_corners_and_density.rst``) shift mode misses
+       hold by 26 ps at the first stage of the ring synchronizers and by 67
+       ps at FF on 102 endpoints from ``cmd_data`` into the command intake,
+       and removal by 50 to 93 ps at the ring reset synchronizer's
+       asynchronous pins; the project's skew script reads 261 ps of skew
+       within clk_core in shift mode at SS (F1: 164 ps), the ring's
+       registers at 411 to 463 ps against the core's 334 to 518 ps. F1 had
+       the same misses (``runs/r06_release_run.rst``). The flow now repairs
+       hold in shift mode too, with the shift SDC alone (after F2, not yet
+       through a release run)
    * - R8
      - With supply pins on M6 under M7 signals the SoC could feed them only
        at the block edges, and the macros alone dropped about 4.6% at the
@@ -106,14 +105,14 @@ README names, or open where it has not run yet.
      - The M7 straps are the supply pins, and IR is judged with the SoC's
        feed points on them as the sources.
      - ``signoff`` ir check with the M7 feed points
-     - open: the feed points are written from the floorplan
+     - open: with the feed points written from the floorplan
        (``scripts/power_sources.py``, 66 on VDD and 69 on VSS) and checked
-       against it in ``make signoff``; in release run F1's whole sign-off
-       run the ir check could not compute a drop, because the workload run
-       that gives the activity failed on the final netlist (``scan_out``
-       toggled outside shift, see ``runs/r06_release_run.rst``). The flow
-       now gates ``scan_out`` with ``scan_en``; the check runs again on the
-       next final layout
+       in ``make signoff``, release run F2's ir check read a drop of 2.34%
+       on VDD and 5.74% (40.2 mV) on VSS, at the return buffer in the
+       southeast corner, which lies below the lowest VSS feed row (y = 50
+       um) and draws its ground current along the M7 straps
+       (``runs/r07_corners_and_density.rst``). F1's check could not run
+       (its final netlist failed the workload)
    * - R9
      - Return buffers under the bank columns need 42 + 10 + 42 + 10 + 33.6
        = 137.6 um of a 134 um core height, and turning them by 90 degrees

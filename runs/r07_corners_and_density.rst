@@ -155,3 +155,74 @@ skips a module that is only partly selected. Synthesis of the same RTL then
 gives 111 clock gates instead of 113, 68,133 cells instead of 67,006 and
 19,369 um2 instead of 19,244 (Yosys), 54.3% of the fixed core. F2 was
 synthesized before this change.
+
+F2: detailed route, GDS, the whole sign-off run and the own checks
+-------------------------------------------------------------------
+
+Detailed routing on twelve threads, alone on the machine, gave 86,022,
+22,479 and 19,180 violations after its iterations 0 to 2 (F1: 72,903,
+19,108 and 16,377; 37 to 55 minutes each, 38.6 GB at its peak)::
+
+   [INFO DRT-0199]   Number of violations = 19180.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    678      0    301      0     34      0     11      0
+   EOL                  0    706      0    657      0    492      0     90      0     12      0      0
+   Metal Spacing      247    376      0   2590      0    452      0     70      0     11      0      0
+   Short                0   1014     88   1257     16    821      9     84      0     23      0      1
+   eolKeepOut           0   3000      0   2088      0   2495      0    423      0     60      0      0
+
+So spreading the cells over the free area did not help the router: the
+wire grew by 7% (1.627 m against 1.519 m at global route) and the
+violations stayed on M2 to M4. In F1's final layout they cluster in two
+bands, 20 to 60 um and 100 to 120 um from the bottom edge (6,039 and 2,908
+of 15,236 markers), under the lower bank row and in the channel between
+the rows, and about a fifth of them touch VDD or VSS (the M2 rails and their
+vias up to the M5 straps). That is where the next diagnosis starts.
+
+The whole ``signoff run --record`` (40 minutes) ended::
+
+   SIGNOFF FAIL myeik_ibc (not signed off): 17 passed; failed: gatesim, structure, crossings, power; open: routing, ir, drc, lvs, slack, clocks, electrical
+
+The four failures are rows of ``signoff/pending`` that described F1 and now
+pass: every testbench run passes on the final netlist (the ``scan_out``
+gates), the allow lists cover the constant and unread ports, no crossing is
+left unlisted, and power has its workload (99.6 mW at TT). The open checks:
+
+===========  =========================================================================
+check        F2, whole run on ``6_final``
+===========  =========================================================================
+routing      19,180 violations left by detailed routing
+drc          12 rules beyond a stock block's (M4.S.2 258 markers, M4.AUX.3 190, ...)
+lvs          1,108 shorts, where routing left them
+ir           VDD 2.34%; VSS 5.74% (40.2 mV) at ``u_return_right`` (238, 18 um)
+slack        setup -176 ps at SS (716 endpoints); shift-mode hold -67 ps at FF
+             (102), removal -93 ps; functional hold -20 ps at FF (11)
+clocks       port skew 84 ps on 197 of 843 port registers; clock slew 177 ps at TT
+electrical   1,634 pins over the data slew limit at SS, worst the ``scan_out``
+             gates' enables (1.38 ns); the 16 gates drive their ports with no
+             buffer between
+===========  =========================================================================
+
+``runs/signoff.csv`` now holds F2's figures (written by the run itself).
+
+The VSS drop sits where the SoC's feed points leave a gap: VSS is fed at y
+= 50, 100 and 150 um, so the return buffer in the southeast corner (below y
+= 45 um) draws its ground current along the M7 straps from y = 50. VDD,
+fed at y = 25 um, drops 2.34% at worst.
+
+The own checks on F2's final layout: ``scripts/clock_tree.tcl`` failed 23
+targets, worse than F1's 14 (clk_core insertion 518 ps against 446, clk_cmd
+555 ps, skew 184 ps within clk_core and 257 ps within clk_cmd at SS, 261 ps
+in shift mode, crossings up to 173 ps): with the cells spread, the clock
+gate clones lie further from their registers. The crossing table has four
+of six pairs outside the targets (worst setup -12.5 ps from clk_core to
+clk_mem at SS). SLVT share 8.20%, utilization at the floorplan 54.00%, and
+the four-state simulation passed. The scan shift simulation stopped before
+simulating: ``SCAN FAIL: 16 of 16 chains broken in the netlist``, because
+its trace followed buffers and inverters only and every chain now ends in
+a ``scan_out`` gate. The trace now follows an AND gate whose other input is
+``scan_en`` itself, and rejects one whose other input is anything else
+(``tests/cases/scan_gate_wrong_enable.v``, where chain 3's gate takes
+``test_mode``: ``chain 3 stops after 2 flops without reaching
+scan_out[3]``). ``make signoff`` ended with ``power sources exit 0, signoff
+exit 1, own checks exit 2``.

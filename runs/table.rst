@@ -24,6 +24,7 @@ F1     fefbda4              detailed route  n/a       n/a             n/a     n/
 F1     8250625              GDS, sign-off   -262      -52,280         -110    0         16377  23,339      r06
 F2     57a5e6a              clock tree      -121      -3,735          met     n/a       n/a    n/a         r07
 F2     57a5e6a              global route    -49       -439            -38     0         n/a    23,699      r07
+F2     0c28547              GDS, sign-off   -176      -39,290         -93     0         19180  23,503      r07
 =====  ===================  ==============  ========  ==============  ======  ========  =====  ==========  ================
 
 S2 and P2 ran on a work tree between 9df4315 and bf62331, with the clock
@@ -38,5 +39,6 @@ run's (extracted, SS; TNS is the sum over the 897 missing endpoints, hold
 the worst of hold and removal in either mode, here removal in shift mode),
 its DRC the router's count after three iterations, and its area the
 sign-off's cell area plus the macros. F2 (r07) times with the slow corner
-alone in the flow; its hold is the fast-corner step's worst after its
-repair. Bench runs that decided something are in r02 (throughput) and r03 (mutants).
+alone in the flow; its hold through global route is the fast-corner
+step's worst after its repair, and its last row is read as F1's on
+``8250625``. Bench runs that decided something are in r02 (throughput) and r03 (mutants).

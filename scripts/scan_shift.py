@@ -102,8 +102,24 @@ for port, (direction, msb, lsb) in design.ports.items():
     for bit in [port] if msb is None else [f"{port}[{index}]" for index in range(min(msb, lsb), max(msb, lsb) + 1)]:
         port_bits[find(bit)].append(bit)
 
-# Chains from scan_in to scan_out, through buffers and inverters only
+# Chains from scan_in to scan_out, through buffers and inverters, and through an AND gate whose
+# other input is scan_en itself (the flow's scan_out gates, which pass the chain in shift)
 FOLLOW = re.compile(r"^(BUF|HB|INV|CKINV)\w*_ASAP7_75t_\w+$")
+AND2 = re.compile(r"^AND2x\d+_ASAP7_75t_\w+$")
+NONINVERTING = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
+
+enable_nets, todo = set(), [find("scan_en")]
+while todo:
+    net = todo.pop()
+    if net in enable_nets:
+        continue
+    enable_nets.add(net)
+    for master, name, pin in loads[net]:
+        if NONINVERTING.match(master):
+            output = next(iter(pin_outputs[master]))
+            nets = netlist.bits(instance_pins[name][1].get(output, ""))
+            if nets and nets[0]:
+                todo.append(find(nets[0]))
 
 
 def reach(net):
@@ -123,6 +139,11 @@ def reach(net):
                 nets = netlist.bits(instance_pins[name][1].get(output, ""))
                 if nets and nets[0]:
                     todo.append((find(nets[0]), inverted ^ master.startswith(("INV", "CKINV"))))
+            elif AND2.match(master) and pin in ("A", "B"):
+                other = netlist.bits(instance_pins[name][1].get("B" if pin == "A" else "A", ""))
+                output = netlist.bits(instance_pins[name][1].get("Y", ""))
+                if other and other[0] and find(other[0]) in enable_nets and output and output[0]:
+                    todo.append((find(output[0]), inverted))
     return found, ports
 
 

@@ -8,58 +8,63 @@ result back into its reference window and hands it to the loop filter. The
 block is one flat level, `myeik_ibc`, in ASAP7 at a 1.0 GHz core clock, with
 12 `fakeram_256x64` banks and 2 `fakeregfile_128x64` return buffers.
 
-![Routed layout of release run F1](runs/f1_routed.png)
+![Routed layout of release run F2](runs/f2_routed.png)
 
-The picture is release run F1's routed design (banks in orange, cells in
+The picture is release run F2's routed design (banks in orange, cells in
 blue, M7 wires and supply straps in red). **The block is not signed off.**
-F1 (`make signoff` in a clean clone) reached GDS with detailed routing
-capped at three iterations, which left 16,377 routing violations, and the
-whole `signoff` run in both modes ended SIGNOFF FAIL: nine checks failed only
-because their rows in `signoff/pending` predated the routed database (they
-pass now and the rows are gone), and eleven checks are open with the misses
-listed below and in `signoff/pending`. Release run F2, with the flow's fixes
-from F1 (runs/r07), is in detailed routing.
+Two release runs (`make signoff` in clean clones) reached GDS with detailed
+routing capped at three iterations and ran the whole `signoff` in both
+modes at every corner, and the own checks on the final layout. The latest,
+F2, ended SIGNOFF FAIL: 17 checks passed, including the testbench on the
+final netlist, equivalence, crossings, power and the grid; four failed only
+because their rows in `signoff/pending` described F1 and now pass (the rows
+are gone); seven are open, each with its figure and cause in
+`signoff/pending`: routing, drc and lvs (19,180 violations left by the
+router), slack (setup -176 ps), clocks, electrical and IR drop (VSS 5.7%).
 
 ## Targets and results
 
-Function figures come from the CI run of `2fb8f32` (the RTL of `fd3f8d7`),
-layout figures from release run F1: `make signoff` in a clean clone, started
-on `ed7af4d`, continued through global route on `fefbda4` and from there to
-GDS, the whole `signoff` run and the own checks on `8250625` (see
-`runs/r06_release_run.rst` for which stage ran on which commit). The design
-is one flat level, so the flat timing of the whole block is the level's
-own. Runs are listed in [runs/table.rst](runs/table.rst).
+Function figures come from F2's whole `signoff` run (the RTL of `fd3f8d7`,
+frozen), layout figures from release run F2: `make signoff` in a clean
+clone of `57a5e6a` through global routing, continued on `0c28547` to GDS,
+with the sign-off configuration and pending list of `a2597b0`
+(`runs/r07_corners_and_density.rst`). F1's figures are in
+`runs/r06_release_run.rst`. The design is one flat level, so the flat
+timing of the whole block is the level's own. Runs are listed in
+[runs/table.rst](runs/table.rst).
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| sustained bank workload | 6.0 cycles per 8x8 block | 5.98 | bench `test=workload`, CI of `2fb8f32`; F1 sign-off | met |
-| dependent chain | 16 cycles per block | 11.97 | bench `test=dependent`, CI of `2fb8f32`; F1 sign-off | met |
-| testbench on the RTL | 11 runs pass | 11 of 11 | F1 sign-off (`bench`) | met |
-| testbench on the final netlist | 11 runs pass | 0 of 11: `scan_out` toggles outside shift | F1 sign-off (`gatesim`) | missed, fixed in the flow for F2 |
-| coverage | 90% lines and branches | passed | F1 sign-off (`coverage`) | met |
-| mutants | 26 of 30, 14 of 20 control | passed | F1 sign-off (`mutants`) | met |
-| equivalence, synthesized to final netlist | equal | passed | F1 sign-off (`equiv`, `rtl`) | met |
-| cells | about 50,000 planned, ceiling 100,000 | 67,004 after synthesis, 83,545 in the final netlist | F1 | over plan |
-| outline | 1.6:1 at 54% starting utilization | die 244.442 x 152.675 um, 54.00% | F1, `scripts/utilization.py` | met |
-| clk_core insertion, SS | 350 ps | 446 ps | F1, `scripts/clock_tree.tcl` on `6_final` | missed |
-| clk_mem, clk_cmd insertion, SS | 420 ps | 421 and 387 ps | F1, `scripts/clock_tree.tcl` | clk_mem missed by 1 ps |
-| skew within a clock | 80 ps | 140 ps clk_core, 122 clk_mem, 105 clk_cmd at SS; 164 in shift mode | F1, `scripts/clock_tree.tcl` | missed |
-| divided clocks at crossings | within 80 ps of the core | up to 106 ps | F1, `scripts/clock_tree.tcl` | missed |
-| setup | no negative slack | -262 ps at SS on 897 endpoints (clock gate clone enables) | F1 sign-off (`slack`) | missed |
-| hold and removal | no negative slack | shift mode: hold -26 ps, removal -110 ps at the ring synchronizers; functional mode met | F1 sign-off (`slack`) | missed |
-| port budgets and port skew | 50 ps skew at port registers | 56 ps on 17 of 857 | F1 sign-off (`clocks`) | missed |
-| slew and capacitance | Liberty and SDC limits | data slew up to 556 ps on 1,298 pins at SS | F1 sign-off (`electrical`) | missed |
-| global routing | no overflow | 0 | F1 | met |
-| detailed routing | no violation | 16,377 after three iterations | F1 sign-off (`routing`) | missed |
-| DRC | no class beyond a stock block's | 13 rules, where routing left violations | F1 sign-off (`drc`) | missed |
-| LVS | clean | 1,003 shorts (routing); opens, ports, wells pass | F1 sign-off (`lvs`) | missed |
-| antennas, grid, placement, macros, parasitics, corners | pass | passed | F1 sign-off | met |
-| SLVT share | at most 25% of cells | 7.30% | F1, `scripts/slvt_share.py` on `6_final.v` | met |
-| scan chains | 16 balanced chains through every scannable flop, shift on the final netlist | 16 chains of 1,316 to 1,317 flops, 21,062 flops; shift passes at 100 MHz | F1, `scripts/scan_shift.py` on `6_final.v` | met |
-| four-state simulation | no unknown control output after reset | none | F1, `tests/xprop/run.py` | met |
-| static IR drop | 3% per rail | not computed: the workload fails on the final netlist | F1 sign-off (`ir`) | open |
-| routing layers | signals on M1 to M7 | MAX_ROUTING_LAYER = M7; no signal wire above M7 in F1 | F1 | met |
-| constraints | sdc, constrained, exceptions | passed | F1 sign-off | met |
+| sustained bank workload | 6.0 cycles per 8x8 block | 5.98 | F2 sign-off (`bench`, `goals`) | met |
+| dependent chain | 16 cycles per block | 11.97 | F2 sign-off (`bench`) | met |
+| testbench on the RTL | 11 runs pass | 11 of 11 | F2 sign-off (`bench`) | met |
+| testbench on the synthesized and final netlists | 11 runs pass from every start | all pass | F2 sign-off (`gatesim`) | met (F1 missed: `scan_out` toggled outside shift) |
+| coverage | 90% lines and branches | passed | F2 sign-off (`coverage`) | met |
+| mutants | 26 of 30, 14 of 20 control | passed | F2 sign-off (`mutants`) | met |
+| equivalence, RTL to final netlist | equal | passed | F2 sign-off (`equiv`, `rtl`) | met |
+| crossings, structure | listed schemes, no unlisted finding | passed | F2 sign-off | met |
+| cells | about 50,000 planned, ceiling 100,000 | 67,004 after synthesis, 81,715 in the final netlist | F2 | over plan |
+| outline | 1.6:1 at 54% starting utilization | die 244.442 x 152.675 um, 54.00% | F2, `scripts/utilization.py` | met |
+| clk_core insertion, SS | 350 ps | 518 ps (F1: 446) | F2, `scripts/clock_tree.tcl` on `6_final` | missed |
+| clk_mem, clk_cmd insertion, SS | 420 ps | 397 and 555 ps | F2, `scripts/clock_tree.tcl` | clk_cmd missed |
+| skew within a clock | 80 ps | 184 ps clk_core, 104 clk_mem, 257 clk_cmd at SS; 261 in shift mode | F2, `scripts/clock_tree.tcl` | missed |
+| divided clocks at crossings | within 80 ps of the core | up to 173 ps | F2, `scripts/clock_tree.tcl` | missed |
+| setup | no negative slack | -176 ps at SS on 716 endpoints, clock gate clone enables of the loop-filter port (F1: -262) | F2 sign-off (`slack`) | missed |
+| hold and removal | no negative slack | functional hold -20 ps at FF (11 endpoints); shift mode hold -67 ps (102), removal -93 ps at the ring reset synchronizer | F2 sign-off (`slack`) | missed |
+| port skew | 50 ps at port registers | 84 ps on 197 of 843 | F2 sign-off (`clocks`) | missed |
+| slew and capacitance | Liberty and SDC limits | data slew over 320 ps on 1,634 pins at SS, worst the scan_out gates' enables (1.38 ns) | F2 sign-off (`electrical`) | missed |
+| global routing | no overflow | 0 | F2 | met |
+| detailed routing | no violation | 19,180 after three iterations (F1: 16,377) | F2 | missed |
+| DRC | no class beyond a stock block's | 12 rules, where routing left violations | F2 sign-off (`drc`) | missed |
+| LVS | clean | 1,108 shorts (routing); opens, ports, wells pass | F2 sign-off (`lvs`) | missed |
+| static IR drop | 3% per rail, SoC feed points on M7 | VDD 2.34%, VSS 5.74% at the southeast return buffer | F2 sign-off (`ir`) | VSS missed |
+| power | estimate at TT with the workload's activity | 99.6 mW | F2 sign-off (`power`) | figure |
+| grid, placement, macros, parasitics, corners, size | pass | passed | F2 sign-off | met |
+| SLVT share | at most 25% of cells | 8.20% | F2, `scripts/slvt_share.py` on `6_final.v` | met |
+| scan chains | 16 balanced chains, shift on the final netlist | 16 chains of 1,316 to 1,317 flops (21,062); shift passes on F1's netlist, F2's: see below | F1, F2, `scripts/scan_shift.py` | met on F1 |
+| four-state simulation | no unknown control output after reset | none | F2, `tests/xprop/run.py` | met |
+| routing layers | signals on M1 to M7 | MAX_ROUTING_LAYER = M7 | F2 | met |
+| constraints | sdc, constrained, exceptions | passed | F2 sign-off | met |
 
 ## Flow and sign-off notes
 
@@ -74,6 +79,17 @@ own. Runs are listed in [runs/table.rst](runs/table.rst).
 - Detailed routing stops after its iterations 0 to 2
   (`DETAILED_ROUTE_END_ITERATION`); what remains stands in `routing`, `drc`
   and `lvs` of `signoff/pending`.
+- After global routing the flow puts an AND gate with `scan_en` on each
+  `scan_out` (`flow/scripts/scan_out_gate.tcl`), so that the port stays 0
+  outside shift as the interface gives; the own scan shift simulation
+  follows a chain through such a gate only where its other input is
+  `scan_en` (bad case `tests/cases/scan_gate_wrong_enable.v`).
+- Hold is also repaired in shift mode, with the shift SDC alone, after the
+  tree and after global routing; the loop-filter port registers are kept
+  off clock gates in synthesis; every clock gate clone's test enable gets
+  its own tie cell; and each `scan_out` gate now sits ahead of the port's
+  output buffer with a local enable. These four came after F2 and have not
+  been through a release run.
 - A sign-off run must not share the machine with detailed routing: together
   they ran out of memory once (F2's router was stopped by the system).
 
@@ -102,37 +118,39 @@ structure (`flow/scripts/clock_prep.tcl`, `clock_attach.tcl`: enable gates
 cloned beside their registers, a trunk from the southwest pin, the divider
 gates and the ring's test clock joined at taps balanced to the core's mean
 arrival, SRAM clock pins on the register tree), global routing with no
-overflow, a GDS from `make signoff` in a clean clone (F1) with the whole
-`signoff` run in both modes at every corner and the own checks run on its
-final layout, and the own checks with their bad cases. In F1's whole run
-equivalence, the RTL comparison, placement, macros, grid, antennas,
-parasitics, corners, constraints, exceptions, size, coverage, mutants and
-the testbench on the RTL passed.
+overflow, GDS from `make signoff` in clean clones (F1, F2) with the whole
+`signoff` run in both modes at every corner and the own checks on the final
+layout, and the own checks with their bad cases. In F2's whole run the
+testbench on the RTL, the synthesized and the final netlist, coverage,
+mutants, equivalence, crossings, structure, size, placement, macros, grid,
+parasitics, corners, constraints, exceptions, goals and power passed.
 
-Open, each with its figure and cause in `signoff/pending` (figures of F1):
+Open, each with its figure and cause in `signoff/pending` (figures of F2):
 
-- Detailed routing was capped at three iterations and left 16,377
-  violations (end-of-line keep-outs, shorts and spacing on M2 to M4, where
-  F1's placement packed cells to 60-79% of 10 um bins); they are the open
-  `routing`, `drc` and `lvs` items. F2 places at a target density of 0.50
-  and repairs hold with about a third fewer buffers (r07).
-- Setup misses by 262 ps at SS on 897 endpoints, worst from `lf_ready` to
-  the enable pins of the skid-register gate's clones
-  (`runs/r06_release_run.rst`). The remedy, a registered enable, is an RTL
-  change after freeze.
-- The clock tree misses the 350 ps insertion cap of clk_core (446 ps) and
-  the 80 ps skew (140 ps); the ring's test clock lands about 70 ps late in
-  shift mode, where hold at the ring synchronizers misses by 26 ps and
-  removal at the ring reset synchronizer by 110 ps, so review finding R7
-  stays open (`runs/r05_clock_tree.rst`, r06).
-- Every gate-level run failed on F1's final netlist, because the stitched
-  chains drive `scan_out` outside shift; F2 gates each `scan_out` with
-  `scan_en`. Without a passing workload run there is no power figure and no
-  static IR drop, so review finding R8 stays open.
-- The clock gate clones shared their gate's tie-low test enable, so each
-  tie cell reached about 60 SE pins across the die through a buffered net
-  (506 ps of slew). The flow now gives every load its own tie cell after
-  cloning (`flow/scripts/post_cts.tcl`); F2's tree was built before that.
+- Detailed routing was capped at three iterations and left 19,180
+  violations (F1: 16,377): end-of-line keep-outs, shorts and spacing on M2
+  to M4, under and beside the bank rows; they are the open `routing`, `drc`
+  and `lvs` items. Spreading the placement (F2) did not lower them
+  (`runs/r07_corners_and_density.rst`); the cause is still to be found.
+- Setup misses by 176 ps at SS on 716 endpoints, worst on the enable pins
+  of the loop-filter port's clock gate clones; synthesis now keeps those
+  registers off clock gates (after F2). Output setup misses by 57 ps on 18
+  `lf_data` ports.
+- The clock tree misses its targets, worse in F2 than in F1: clk_core
+  insertion 518 ps (350), clk_cmd 555 ps (420), skew 184 ps within
+  clk_core and 257 ps within clk_cmd (80), crossings up to 173 ps (80),
+  port skew 84 ps (50). With the cells spread, clones and their registers
+  lie further apart. In shift mode hold misses by 67 ps at FF on 102
+  endpoints and removal at the ring reset synchronizer by 93 ps, so review
+  finding R7 stays open.
+- Static IR drop with the SoC's feed points: VDD 2.34%, VSS 5.74% at the
+  return buffer in the southeast corner, which lies below the lowest VSS
+  feed row (y = 50 um); review finding R8 stays open.
+- Data slew over its limit on 1,634 pins, worst the F2 `scan_out` gates'
+  enables (1.38 ns) and the clock gate clones' shared tie-low test enables;
+  both are changed in the flow after F2.
+- The own scan shift simulation on F2's final netlist: see
+  `runs/r07_corners_and_density.rst`.
 - Prediction blocks smaller than 8 samples in either direction are not
   supported (see the specification).
 - The cell count is about 67,000 at synthesis against the 50,000 planned,
