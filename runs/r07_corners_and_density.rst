@@ -225,4 +225,7 @@ a ``scan_out`` gate. The trace now follows an AND gate whose other input is
 (``tests/cases/scan_gate_wrong_enable.v``, where chain 3's gate takes
 ``test_mode``: ``chain 3 stops after 2 flops without reaching
 scan_out[3]``). ``make signoff`` ended with ``power sources exit 0, signoff
-exit 1, own checks exit 2``.
+exit 1, own checks exit 2``. Run again by hand with the new trace (commit
+``93a1212``) on F2's ``6_final.v``, the simulation passed: ``SCAN PASS: 16
+chains, 21062 flops, 1381 edges at 100 MHz``, every bit at every
+``scan_out`` as shifted in.

@@ -61,7 +61,7 @@ timing of the whole block is the level's own. Runs are listed in
 | power | estimate at TT with the workload's activity | 99.6 mW | F2 sign-off (`power`) | figure |
 | grid, placement, macros, parasitics, corners, size | pass | passed | F2 sign-off | met |
 | SLVT share | at most 25% of cells | 8.20% | F2, `scripts/slvt_share.py` on `6_final.v` | met |
-| scan chains | 16 balanced chains, shift on the final netlist | 16 chains of 1,316 to 1,317 flops (21,062); shift passes on F1's netlist, F2's: see below | F1, F2, `scripts/scan_shift.py` | met on F1 |
+| scan chains | 16 balanced chains, shift on the final netlist | 16 chains of 1,316 to 1,317 flops (21,062); shift passes at 100 MHz on the final netlist | F2, `scripts/scan_shift.py` on `6_final.v` (after `make signoff`, see r07) | met |
 | four-state simulation | no unknown control output after reset | none | F2, `tests/xprop/run.py` | met |
 | routing layers | signals on M1 to M7 | MAX_ROUTING_LAYER = M7 | F2 | met |
 | constraints | sdc, constrained, exceptions | passed | F2 sign-off | met |
@@ -149,8 +149,6 @@ Open, each with its figure and cause in `signoff/pending` (figures of F2):
 - Data slew over its limit on 1,634 pins, worst the F2 `scan_out` gates'
   enables (1.38 ns) and the clock gate clones' shared tie-low test enables;
   both are changed in the flow after F2.
-- The own scan shift simulation on F2's final netlist: see
-  `runs/r07_corners_and_density.rst`.
 - Prediction blocks smaller than 8 samples in either direction are not
   supported (see the specification).
 - The cell count is about 67,000 at synthesis against the 50,000 planned,
