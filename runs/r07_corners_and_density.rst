@@ -229,3 +229,8 @@ exit 1, own checks exit 2``. Run again by hand with the new trace (commit
 ``93a1212``) on F2's ``6_final.v``, the simulation passed: ``SCAN PASS: 16
 chains, 21062 flops, 1381 edges at 100 MHz``, every bit at every
 ``scan_out`` as shifted in.
+
+With ``signoff/pending`` rewritten for F2 (commit ``93a1212``), the whole
+run was made once more on F2's layout, without ``--record``::
+
+   SIGNOFF OPEN myeik_ibc (not signed off): 22 passed; open: routing, ir, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -20,7 +20,10 @@ final netlist, equivalence, crossings, power and the grid; four failed only
 because their rows in `signoff/pending` described F1 and now pass (the rows
 are gone); seven are open, each with its figure and cause in
 `signoff/pending`: routing, drc and lvs (19,180 violations left by the
-router), slack (setup -176 ps), clocks, electrical and IR drop (VSS 5.7%).
+router), slack (setup -176 ps), clocks, electrical and IR drop (VSS 5.7%). The
+same sign-off run made again on F2's layout with the present pending list
+(commit `93a1212`, without `--record`) ends SIGNOFF OPEN: 22 passed, the
+seven open checks as listed.
 
 ## Targets and results
 
