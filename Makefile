@@ -100,7 +100,8 @@ $(ECO): $(LOGS)/5_3_fillcell.log $(ECO_SCRIPTS)
 	rm -f $@
 	test $(RESULTS)/5_route_pre_eco.odb -nt $(LOGS)/5_3_fillcell.log || cp $(RESULTS)/5_route.odb $(RESULTS)/5_route_pre_eco.odb
 	$(call eco_step,RUN_SCRIPT=flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract)
-	$(call eco_step,RUN_SCRIPT=flow/scripts/eco_repair.tcl CORNERS=slow ECO_SDC=$(FUNC_SDC) ECO_INPUT=5_route_pre_eco.odb RUN_LOG_NAME_STEM=5_4_eco_slow)
+	$(call eco_step,RUN_SCRIPT=flow/scripts/eco_repair.tcl CORNERS=typ ECO_SDC=$(FUNC_SDC) ECO_INPUT=5_route_pre_eco.odb ECO_CLOCK_SLEW=1 RUN_LOG_NAME_STEM=5_4_eco_typ_clock)
+	$(call eco_step,RUN_SCRIPT=flow/scripts/eco_repair.tcl CORNERS=slow ECO_SDC=$(FUNC_SDC) ECO_INPUT=5_4_eco.odb RUN_LOG_NAME_STEM=5_4_eco_slow)
 	$(call eco_step,RUN_SCRIPT=flow/scripts/eco_repair.tcl CORNERS=slow ECO_SDC=$(SHIFT_SDC) ECO_INPUT=5_4_eco.odb RUN_LOG_NAME_STEM=5_4_eco_slow_shift)
 	$(call eco_step,RUN_SCRIPT=flow/scripts/eco_repair.tcl CORNERS=fast ECO_SDC=$(FUNC_SDC) ECO_INPUT=5_4_eco.odb RUN_LOG_NAME_STEM=5_4_eco_fast)
 	$(call eco_step,RUN_SCRIPT=flow/scripts/eco_repair.tcl CORNERS=fast ECO_SDC=$(SHIFT_SDC) ECO_INPUT=5_4_eco.odb RUN_LOG_NAME_STEM=5_4_eco_fast_shift)
@@ -108,13 +109,13 @@ $(ECO): $(LOGS)/5_3_fillcell.log $(ECO_SCRIPTS)
 	$(call eco_step,RUN_SCRIPT=flow/scripts/eco_repair.tcl CORNERS=typ ECO_SDC=$(SHIFT_SDC) ECO_INPUT=5_4_eco.odb RUN_LOG_NAME_STEM=5_4_eco_typ_shift)
 	$(call eco_step,RUN_SCRIPT=flow/scripts/eco_repair.tcl CORNERS=slow ECO_SDC=$(FUNC_SDC) ECO_INPUT=5_4_eco.odb ECO_FINAL_SETUP=1 RUN_LOG_NAME_STEM=5_4_eco_slow_final)
 	rm -f $(ECO_BLOCKED) $(ECO_BLOCKED).new
-	for attempt in 1 2 3; do \
+	for attempt in 1 2; do \
 	  rm -f $(ECO).ok; \
 	  $(ORFS) run ECO_DONE_FILE=$(abspath $(ECO)).ok ECO_BLOCKED=$(abspath $(ECO_BLOCKED)) \
+	    ECO_REROUTE_ALL=$$(( attempt == 2 )) \
 	    RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt; \
 	  test -f $(ECO).ok && break; \
-	  test -f $(ECO_BLOCKED).new || exit 1; \
-	  mv $(ECO_BLOCKED).new $(ECO_BLOCKED); \
+	  test ! -f $(ECO_BLOCKED).new || mv $(ECO_BLOCKED).new $(ECO_BLOCKED); \
 	done; test -f $(ECO).ok
 	mv $@.ok $@ && touch $@
 

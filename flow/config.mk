@@ -141,3 +141,8 @@ export MYEIK_ECO_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L
 # The ECO's detailed route takes as many threads as the route stage, which peaked at 33 GB with
 # twelve; nothing else may run beside it.
 export MYEIK_ECO_THREADS = 12
+# Clock pins over this slew at TT (ps) make the ECO give each SRAM clock pin on their net a buffer
+# of its own (eco_repair.tcl, ECO_CLOCK_SLEW): sign-off's bar is 60 ps, and the changed nets are
+# only estimated in that session.
+export MYEIK_ECO_CLOCK_SLEW = 55
+export MYEIK_ECO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL

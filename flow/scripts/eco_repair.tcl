@@ -156,12 +156,69 @@ proc eco_split_slow_nets {buffer_cell} {
   puts "eco: [dict size $nets] nets over the slew limit split with $count buffers ($buffer_cell)"
 }
 
+# Clock pins over the slew bar at the typical corner (ECO_CLOCK_SLEW)
+# An SRAM's clock pin loads its leaf net with 25 fF, as much as forty register clock pins. On F5's
+# layout leaf net clknet_leaf_103 of clk_core drove the clock pin of bank 5 at the far end of its
+# wire with 13 clock gates and two port registers, and the pins beside the SRAM read 68 to 90 ps at
+# TT against sign-off's bar of 60 ps (the driver's output 33 ps). Each SRAM clock pin on a net with
+# a clock pin over MYEIK_ECO_CLOCK_SLEW gets a buffer of its own next to it, so that the leaf net
+# sees one buffer input in its place. Nets without an SRAM are reported and left as they are.
+proc eco_macro_clock_buffers {limit buffer_cell} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set over 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property $pin slew_max_rise] > $limit || [get_property $pin slew_max_fall] > $limit} {
+      incr over
+      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  puts "eco: $over register clock pins over $limit ps on [dict size $nets] nets"
+  set count 0
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    set macros {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
+        lappend macros $iterm
+      }
+    }
+    if {![llength $macros]} {
+      puts "eco: clock net $name has no SRAM clock pin and is left as it is"
+      continue
+    }
+    foreach iterm $macros {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lassign [eco_pin_um $pin] px py
+      incr count
+      # SRAM pins are on the macro's west edge: the buffer goes 1.5 um outside it.
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets $name] -load_pins $pin \
+        -location [list [expr {$px - 1.5}] $py] -buffer_name eco_clock_$count -net_name eco_clock_net_$count
+      puts "eco: [get_full_name $pin] on $name now driven by eco_clock_$count ($buffer_cell)"
+    }
+  }
+  # insert_buffer estimates the nets that it changes; the others keep their extracted wires.
+  set left 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property $pin slew_max_rise] > $limit || [get_property $pin slew_max_fall] > $limit} {
+      incr left
+    }
+  }
+  puts "eco: $count SRAM clock pins on their own buffer; $left register clock pins over $limit ps\
+    (changed nets estimated from placement, the others extracted)"
+}
+
 # Slew, load and setup at the slow corner, hold at the others.
 # Each hold session sees only its own corner, so its buffers can break setup at SS: on F5b the
 # fast and typical sessions took the loop-filter port registers from +1.7 ps to -30.1 ps at SS.
 # A last slow session (ECO_FINAL_SETUP) therefore repairs setup again without removing buffers,
 # which would undo the hold repair.
-if {[info exists ::env(ECO_FINAL_SETUP)]} {
+if {[info exists ::env(ECO_CLOCK_SLEW)]} {
+  if {$corner ne "typ"} {
+    error "eco_repair: ECO_CLOCK_SLEW is for the typical corner"
+  }
+  eco_macro_clock_buffers $::env(MYEIK_ECO_CLOCK_SLEW) $::env(MYEIK_ECO_CLOCK_BUFFER)
+} elseif {[info exists ::env(ECO_FINAL_SETUP)]} {
   if {$corner ne "slow"} {
     error "eco_repair: ECO_FINAL_SETUP is for the slow corner"
   }

@@ -150,6 +150,25 @@ puts "eco: [dict size $touched] nets to route again"
 # (congestion), so any overflow is left to the detailed router, whose violations stop the stage.
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# Last attempt (ECO_REROUTE_ALL): every net loses its wires and keeps its guides, so the router
+# computes access for every pin and routes the whole block again. The rerouted nets of an
+# incremental attempt keep wires of untouched nets whose pins the router may not reach when a
+# later iteration rips them up (DRT-1231 on F5 and F5b, three times on three different nets).
+if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: every net routed again: $destroyed more nets lost their wires"
+}
+
 # Detailed routing
 # The thread count is held at MYEIK_ECO_THREADS, because a full detailed route of this design
 # peaked at 33 GB.
@@ -160,8 +179,9 @@ file delete -force $drc_report
 # A detailed route on a routed database can stop with DRT-1231 (a pin without an access point)
 # on a net that the ECO did not touch. The nets of the pins that the router names in its log are
 # then written to ECO_BLOCKED.new, and the Makefile runs this script again in a new session,
-# which destroys their wires as well (at most three attempts). A retry inside the same session
-# was tried on F5 and started from the router's state of the failed attempt.
+# which destroys their wires as well and, as its last attempt, those of every net
+# (ECO_REROUTE_ALL above). A retry inside the same session was tried on F5 and started from the
+# router's state of the failed attempt.
 proc eco_blocked_nets {block log_file} {
   set nets [dict create]
   if {![file exists $log_file]} {
