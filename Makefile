@@ -85,6 +85,11 @@ ECO_SCRIPTS = $(addprefix flow/scripts/,eco_extract.tcl eco_repair.tcl eco_route
 FUNC_SDC = flow/myeik_ibc.sdc
 # Nets whose pins lost their access point in a failed detailed route of the ECO, for the next attempt
 ECO_BLOCKED = $(RESULTS)/5_4_eco_blocked.txt
+# The ECO's detailed route attempts in order (eco_route.tcl): 'incremental' reroutes the nets that
+# the ECO changed and those beside its cells, 'all' every net from its guides. F5b's incremental
+# attempts stopped on DRT-1231 in the router's third iteration, after 55 min, on the same pin at
+# the same thread count each time (runs/r16), so the stage routes every net at once.
+MYEIK_ECO_ROUTE_MODES ?= all
 
 route: grt
 	$(ORFS) route
@@ -109,10 +114,10 @@ $(ECO): $(LOGS)/5_3_fillcell.log $(ECO_SCRIPTS)
 	$(call eco_step,RUN_SCRIPT=flow/scripts/eco_repair.tcl CORNERS=typ ECO_SDC=$(SHIFT_SDC) ECO_INPUT=5_4_eco.odb RUN_LOG_NAME_STEM=5_4_eco_typ_shift)
 	$(call eco_step,RUN_SCRIPT=flow/scripts/eco_repair.tcl CORNERS=slow ECO_SDC=$(FUNC_SDC) ECO_INPUT=5_4_eco.odb ECO_FINAL_SETUP=1 RUN_LOG_NAME_STEM=5_4_eco_slow_final)
 	rm -f $(ECO_BLOCKED) $(ECO_BLOCKED).new
-	for attempt in 1 2; do \
-	  rm -f $(ECO).ok; \
+	attempt=0; for mode in $(MYEIK_ECO_ROUTE_MODES); do \
+	  attempt=$$((attempt + 1)); rm -f $(ECO).ok; \
 	  $(ORFS) run ECO_DONE_FILE=$(abspath $(ECO)).ok ECO_BLOCKED=$(abspath $(ECO_BLOCKED)) \
-	    ECO_REROUTE_ALL=$$(( attempt == 2 )) \
+	    ECO_REROUTE_ALL=$$(test $$mode = all && echo 1 || echo 0) \
 	    RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt; \
 	  test -f $(ECO).ok && break; \
 	  test ! -f $(ECO_BLOCKED).new || mv $(ECO_BLOCKED).new $(ECO_BLOCKED); \
