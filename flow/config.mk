@@ -138,9 +138,9 @@ export MYEIK_ECO_CAP_MARGIN = 10
 export MYEIK_ECO_NEIGHBOUR_MARGIN = 0.3
 # Buffer for the nets that stay over their slew limit on extracted wires (eco_repair.tcl)
 export MYEIK_ECO_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L
-# The ECO's detailed route takes as many threads as the route stage, which peaked at 33 GB with
-# twelve; nothing else may run beside it.
-export MYEIK_ECO_THREADS = 12
+# The ECO's detailed route routes every net (MYEIK_ECO_ROUTE_MODES in the Makefile) with as many
+# threads as F5's route stage, which peaked at 34.9 GB with fourteen; nothing else may run beside it.
+export MYEIK_ECO_THREADS = 14
 # Clock pins over this slew at TT (ps) make the ECO give each SRAM clock pin on their net a buffer
 # of its own (eco_repair.tcl, ECO_CLOCK_SLEW): sign-off's bar is 60 ps, and the changed nets are
 # only estimated in that session.
