@@ -32,10 +32,14 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $new_cells] new cells, [llength $resized_cells] resized,\
   [expr {[dict size $cells_before] - [llength [$block getInsts]] + [llength $new_cells]}] removed"
 
+set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)}]
+
 # Legalization of new and resized cells
 # Guides come from the database, so the incremental route starts from the global route.
-grt::have_routes
-global_route -start_incremental
+if {!$reroute_all} {
+  grt::have_routes
+  global_route -start_incremental
+}
 foreach inst $kept_cells {
   $inst setPlacementStatus LOCKED
 }
@@ -131,30 +135,13 @@ if {[info exists ::env(ECO_BLOCKED)] && [file exists $::env(ECO_BLOCKED)]} {
   puts "eco: [llength $blocked_before] nets added from earlier attempts: $blocked_before"
 }
 
-# The changes come from other sessions, so the incremental router has not seen them. Taking
-# one pin off each touched net and putting it back marks the net for rerouting.
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-puts "eco: [dict size $touched] nets to route again"
-
-# On F3's database an incremental route of a few repaired nets ended with GRT-0116
-# (congestion), so any overflow is left to the detailed router, whose violations stop the stage.
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# Last attempt (ECO_REROUTE_ALL): every net loses its wires and keeps its guides, so the router
-# computes access for every pin and routes the whole block again. The rerouted nets of an
-# incremental attempt keep wires of untouched nets whose pins the router may not reach when a
-# later iteration rips them up (DRT-1231 on F5 and F5b, three times on three different nets).
-if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
+# Route of every net (ECO_REROUTE_ALL): every net loses its wires and the block is routed
+# globally and in detail again, as in the flow's own route stages. The incremental global route
+# does not serve here: on F6 it left the 450 nets that the repair sessions had made without guides
+# in the database, where the detailed router reads them, and the router then left those nets
+# without wires (design_is_routed failed after 68 min with no router violation). The incremental
+# router also met DRT-1231 on F5 and F5b (MYEIK_ECO_ROUTE_MODES in the Makefile).
+if {$reroute_all} {
   set destroyed 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -166,8 +153,47 @@ if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)} {
       incr destroyed
     }
   }
-  puts "eco: every net routed again: $destroyed more nets lost their wires"
+  puts "eco: every net routed again: $destroyed nets lost their wires"
+  global_route -congestion_iterations 30 -allow_congestion -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 }
+
+# The changes come from other sessions, so the incremental router has not seen them. Taking
+# one pin off each touched net and putting it back marks the net for rerouting.
+if {!$reroute_all} {
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  puts "eco: [dict size $touched] nets to route again"
+
+  # On F3's database an incremental route of a few repaired nets ended with GRT-0116
+  # (congestion), so any overflow is left to the detailed router, whose violations stop the stage.
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+}
+
+# The detailed router reads its guides from the database: a net of two pins or more without one
+# would stay without wires.
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided]} {
+  error "eco_route: [llength $unguided] nets have no guide in the database: [lrange $unguided 0 19]"
+}
+puts "eco: every net of two pins or more has guides in the database"
 
 # Detailed routing
 # The thread count is held at MYEIK_ECO_THREADS, because a full detailed route of this design
@@ -179,7 +205,7 @@ file delete -force $drc_report
 # A detailed route on a routed database can stop with DRT-1231 (a pin without an access point)
 # on a net that the ECO did not touch. The nets of the pins that the router names in its log are
 # then written to ECO_BLOCKED.new, and the Makefile runs this script again in a new session,
-# which destroys their wires as well and, as its last attempt, those of every net
+# which destroys their wires as well; MYEIK_ECO_ROUTE_MODES may end with a route of every net
 # (ECO_REROUTE_ALL above). A retry inside the same session was tried on F5 and started from the
 # router's state of the failed attempt.
 proc eco_blocked_nets {block log_file} {
@@ -237,8 +263,10 @@ puts "eco: $violations router violations after detailed routing"
 if {$violations > 0} {
   error "eco_route: detailed routing left $violations violations ($drc_report)"
 }
+# The router's result is kept before it is judged, so that a failed judgement can be read.
+write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
   error "eco_route: the design has unrouted nets"
 }
 
