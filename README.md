@@ -14,29 +14,28 @@ The picture is release run F5's routed design without its ECO stage (banks
 in orange, cells in blue, M7 wires and supply straps in red). **The block
 is not signed off, and release 1.0 has not been made.**
 
-The latest layout judged by the whole `signoff` run is F5's
-(`runs/r15_release_f5.rst`): `make signoff NUM_CORES=14` in a clean clone of
-`ac93864` routed with no violation after seven iterations, and its ECO
-stage then met four traps in turn, each now mended in the flow: the
-single-corner hold sessions broke setup at SS again (a last slow session
-now repairs it), six long high-fanout nets stayed over the slew limit on
-their extracted wires (they are now split), the ECO's detailed route
-stopped on pins beside new cells (DRT-1231; their neighbours' nets are now
-rerouted, and a failed attempt is retried in a new session), and the three
-clock tap nets had their buffers' names, so that every SPEF reader dropped
-their wires (the final stage now renames such nets, and the own clock check
-fails on a dropped net). F5b, F5's routed database with the mended ECO
-stage, repaired setup, hold and slew in its sessions, but its detailed
-route stopped once more on DRT-1231 and its retry was then killed for
-memory, so no ECO layout exists yet. F5's own detailed route was therefore
-taken to GDS without the ECO and judged by the whole `signoff` run
-(`-j 4`) and the own checks at `1cd60c6`: **SIGNOFF FAIL myeik_ibc: 24
-passed; failed: crossings, record; open: slack, clocks, electrical**.
+The latest layout judged by the whole `signoff` run is F5's without its ECO
+stage (`runs/r15_release_f5.rst`, at `1cd60c6`): **SIGNOFF FAIL myeik_ibc:
+24 passed; failed: crossings, record; open: slack, clocks, electrical**.
 Crossings failed on an entry of the configuration that matched nothing
-(since dropped; `--only crossings` with the entry dropped passes, 7 of 7
-items), and record because `runs/signoff.csv` still holds F3's recorded
-figures. That run is not a `make signoff`,
-because it leaves out the ECO stage, and it did not record its figures.
+(since dropped; `--only crossings` then passes, 7 of 7 items), and record
+because `runs/signoff.csv` still holds F3's figures. That run is not a
+`make signoff`, because it leaves out the ECO stage.
+
+Release run F6 (`runs/r16_release_f6.rst`) is `make signoff
+NUM_CORES=14` in a clean clone of `d2a0146`, pulled to later commits that
+change only the ECO stage and the pending list. It reproduced F5's
+stages exactly up to detailed routing (the same router counts and
+772,337 um of wire), and its ECO sessions, with the new first session that
+gives each SRAM clock pin on a slow clock leaf a buffer of its own, left
+setup at +1.4 ps at SS, hold at +15 ps at FF and TT, and no slew or clock
+slew over its limit (estimates on changed nets). Its first route of every
+net ran to no router violation, but the stage failed on 450 nets that the
+incremental global route had left without guides in the database; the
+route now runs a full global route first (`004390f`), and F6's route was
+started again from its repaired database. `signoff/pending` was emptied
+for F6's sign-off run, which writes it again from what it finds; F5's
+misses stand in the list below and in r15.
 
 ## Targets and results
 
@@ -124,6 +123,13 @@ estimate, and it stays well under the ceiling of 100,000 cells.
   `build/`. Stages are redone by the dates of their inputs, so a build
   folder from before the outline was fixed once gave a stale list (r08):
   write the list from a floorplan built in a clean folder.
+- The ECO stage begins with a session at TT that gives each SRAM clock pin
+  (25 fF) a buffer of its own where a register clock pin on its leaf net
+  is over 55 ps, and its detailed route routes every net again after a
+  full global route (`MYEIK_ECO_ROUTE_MODES`): the incremental router
+  stopped on DRT-1231 on untouched pins (F5, F5b), and the incremental
+  global route left the repair sessions' new nets without guides in the
+  database, where the detailed router reads them (F6, r16).
 - A sign-off run must not share the machine with detailed routing: together
   they ran out of memory twice (F2's router, and F5b's ECO route at 33.8 GB
   while a sign-off run compiled its benches).
@@ -176,15 +182,16 @@ placement. On that layout the testbench on the RTL and both netlists,
 coverage, mutants, equivalence, routing, lvs, IR, port skew and the divided
 clocks' crossings pass (see the table).
 
-Open, each with its figure and cause in `signoff/pending` or as a miss of an
-own check (F5 without its ECO stage):
+Open, each with its figure and cause as found on F5's layout without its
+ECO stage (r15; `signoff/pending` is empty until F6's sign-off run writes
+it again) or as a miss of an own check:
 
-- The ECO stage has not yet produced a routed layout. Its repair sessions
-  met setup at SS (+0.7 ps), hold at FF and TT with the 15 ps margin and
-  every slew limit on F5b's database, but its detailed route stopped on
-  DRT-1231 three times, on pins of registers whose nets it had not changed
-  (the last one outside the neighbour rule's reach), and its last retry was
-  killed for memory when a sign-off run was started beside it (r15).
+- The ECO stage has not yet produced a routed layout. On F6 its sessions
+  met every timing and slew target on estimates, and its detailed route of
+  every net ended with no router violation but 450 nets without wires, for
+  want of guides in the database (r16); the rerun with a full global route
+  is F6's open step. F5b's incremental route stopped on DRT-1231 in the
+  router's third iteration again when run alone, on the same pin.
 - Setup misses by 209.6 ps at SS on 75 endpoints: a clk_core to clk_mem
   path that the flow's fast-corner hold sessions loaded with three hold
   buffers, and the loop-filter port registers and one gate's clone enables
@@ -193,7 +200,8 @@ own check (F5 without its ECO stage):
 - Data slew over its limit on 413 pins at SS, on long high-fanout
   scan-enable nets (the `scan_out` gates' and clock-gate clones' enables);
   the ECO's repair and net split leave none in its own session.
-- Clock slew 68.4 ps at TT on 10 residual port registers (60).
+- Clock slew 68.4 ps at TT on 10 clock pins beside the SRAM of bank 5 on
+  one leaf net (60); the ECO now buffers SRAM clock pins on such leaves.
 - The clock tree misses its clk_core targets: insertion 429.6 ps (350) and
   skew 132.2 ps at SS, 144.3 ps in shift mode (80). Three kinds of attempt
   have not closed them: the stock tree (F1 to F3), the tree structures of
