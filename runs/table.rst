@@ -43,6 +43,8 @@ F5b    1a2d734              ECO repairs     +1        0               met     n/
 F5     1cd60c6              GDS, sign-off   -210      -1,199          -4      0         0      23,492      r15
 F6     d2a0146              detailed route  n/a       n/a             n/a     n/a       0      n/a         r16
 F6     1d49f2c              ECO repairs     +1        0               met     n/a       n/a    n/a         r16
+F6     004390f              ECO route       n/a       n/a             n/a     0         0      n/a         r16
+F6     004390f              GDS, sign-off   -80       -5,573          -9      0         0      23,583      r16
 =====  ===================  ==============  ========  ==============  ======  ========  =====  ==========  ================
 
 S2 and P2 ran on a work tree between 9df4315 and bf62331, with the clock
@@ -90,4 +92,6 @@ read as F1's (sign-off's cell area plus 8,989 um2 of macros).
 F6 (r16) is ``make signoff`` in a clean clone of ``d2a0146``, pulled to
 later commits that change only the ECO stage and the pending list; its
 detailed route row is the router's own count, and its ECO row the last
-slow-corner session's (r16). Bench runs that decided something are in r02 (throughput) and r03 (mutants).
+slow-corner session's; its ECO route row is the route of every net run
+again by hand at ``004390f``, and its last row is the whole sign-off run,
+read as F1's (r16). Bench runs that decided something are in r02 (throughput) and r03 (mutants).

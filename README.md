@@ -8,77 +8,71 @@ result back into its reference window and hands it to the loop filter. The
 block is one flat level, `myeik_ibc`, in ASAP7 at a 1.0 GHz core clock, with
 12 `fakeram_256x64` banks and 2 `fakeregfile_128x64` return buffers.
 
-![Routed layout of release run F5](runs/f5_routed.png)
+![Routed layout of release run F6](runs/f6_routed.png)
 
-The picture is release run F5's routed design without its ECO stage (banks
-in orange, cells in blue, M7 wires and supply straps in red). **The block
-is not signed off, and release 1.0 has not been made.**
-
-The latest layout judged by the whole `signoff` run is F5's without its ECO
-stage (`runs/r15_release_f5.rst`, at `1cd60c6`): **SIGNOFF FAIL myeik_ibc:
-24 passed; failed: crossings, record; open: slack, clocks, electrical**.
-Crossings failed on an entry of the configuration that matched nothing
-(since dropped; `--only crossings` then passes, 7 of 7 items), and record
-because `runs/signoff.csv` still holds F3's figures. That run is not a
-`make signoff`, because it leaves out the ECO stage.
+The picture is release run F6's final layout, with its ECO stage (banks in
+orange, cells in blue, M7 wires and supply straps in red). **The block is
+not signed off, and release 1.0 has not been made.**
 
 Release run F6 (`runs/r16_release_f6.rst`) is `make signoff
 NUM_CORES=14` in a clean clone of `d2a0146`, pulled to later commits that
-change only the ECO stage and the pending list. It reproduced F5's
-stages exactly up to detailed routing (the same router counts and
-772,337 um of wire), and its ECO sessions, with the new first session that
-gives each SRAM clock pin on a slow clock leaf a buffer of its own, left
-setup at +1.4 ps at SS, hold at +15 ps at FF and TT, and no slew or clock
-slew over its limit (estimates on changed nets). Its first route of every
-net ran to no router violation, but the stage failed on 450 nets that the
-incremental global route had left without guides in the database; the
-route now runs a full global route first (`004390f`), and F6's route was
-started again from its repaired database. `signoff/pending` was emptied
-for F6's sign-off run, which writes it again from what it finds; F5's
-misses stand in the list below and in r15.
+change only the ECO stage and the pending list (last `004390f`, whose
+route of every net was run again by hand after the first one left 450
+nets without guides). It reproduced F5's stages exactly up to detailed
+routing, and its ECO stage reached GDS with no router violation. Its whole
+`signoff` run (recording `runs/signoff.csv`): **SIGNOFF FAIL myeik_ibc (not
+signed off): 26 passed; failed: slack, electrical**. Clocks passed (clock
+slew and port skew; F5: clock slew 68.4 ps), with routing, drc, lvs, ir, the
+testbench on the RTL and both netlists, coverage, mutants, equivalence and
+crossings. Setup missed by 79.6 ps at SS on the loop-filter port registers
+behind `lf_ready`, hold by 9.5 ps at FF on two SRAM inputs, and data slew on
+203 pins: the ECO's route of every net left some nets slower than the
+estimates its sessions judged them by. Both misses are in
+`signoff/pending`. `signoff run --release` on F6's layout was started in a
+second clone of `004390f` (below).
 
 ## Targets and results
 
-Figures are release run F5's layout without its ECO stage (F5 below), from
-the whole `signoff` run and the own checks on its final database, unless
-another run is named; F3's are in `runs/r08_grid_routing_clock.rst`. Runs
-are listed in [runs/table.rst](runs/table.rst). The design is one flat
-level, so the flat timing of the whole block is the level's own.
+Figures are release run F6's final layout (F6 below), from its whole
+`signoff` run and from the own checks on its final database, unless another
+run is named; F5's are in `runs/r15_release_f5.rst`. Runs are listed in
+[runs/table.rst](runs/table.rst). The design is one flat level, so the flat
+timing of the whole block is the level's own.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| sustained bank workload | 6.0 cycles per 8x8 block | 5.982 | F5 sign-off (`bench`, `goals`) | met |
-| dependent chain | 16 cycles per block | 11.968 | F5 sign-off (`bench`) | met |
-| testbench on the RTL | 12 runs pass | 16 of 16 items | F5 sign-off (`bench`) | met |
-| testbench on the synthesized and final netlists | 12 runs pass from every start | 24 of 24 items pass, the reset tests among them | F5 sign-off (`gatesim`) | met |
-| coverage | 90% lines and branches | 100% of 1,295 lines and 534 branches | F5 sign-off (`coverage`) | met |
-| mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 19 of 20 control (95%); survivors 6 and 101 equivalent (r09) | F5 sign-off (`mutants`) | met |
-| equivalence, RTL to final netlist | equal | passed | F5 sign-off (`equiv`, `rtl`) | met |
-| crossings, structure | listed schemes, no unlisted finding | passed (7 of 7) once the unmatched shift-mode entry was dropped (`--only crossings`) | F5 | met |
-| cells | about 68,000 planned (corrected from 50,000), ceiling 100,000 | 81,391 standard cells and 14 macros in the final netlist | F5, `scripts/slvt_share.py` | met |
-| outline | 1.6:1 at 54% starting utilization | die 244.442 x 152.675 um, 54.17% | F5, `scripts/utilization.py` | met |
-| clk_core insertion, SS | 350 ps | 429.6 ps (F3: 406) | F5, `scripts/clock_tree.tcl` | missed |
-| clk_mem, clk_cmd insertion, SS | 420 ps | 360.4 and 356.2 ps | F5, `scripts/clock_tree.tcl` | met |
-| skew within a clock | 80 ps | clk_core 132.2 ps at SS and 117.5 at FF, 144.3 in shift mode at SS; clk_mem 63.5, clk_cmd 56.9, clk_ring 36.4 | F5, `scripts/clock_tree.tcl` | clk_core missed |
-| divided clocks at crossings | within 80 ps of the core | at most 53.5 ps (clk_core to clk_mem; F3: 88) | F5, `scripts/clock_tree.tcl` | met |
-| crossing table | every synchronous pair within 80 ps, no negative slack | all within 80 ps; setup -209.6 ps at SS from clk_core to clk_mem | F5, `doc/crossings.rst` | missed (setup) |
-| setup | no negative slack | -209.6 ps at SS on 75 endpoints: one clk_core to clk_mem path behind three hold buffers, the rest at up to -35 ps on the loop-filter port registers (F3: -51) | F5 sign-off (`slack`) | missed |
-| hold and removal | no negative slack | -3.9 ps at FF on 5 SRAM write-data inputs in both modes; shift-mode hold at the ring node met (F3: -16) | F5 sign-off (`slack`) | missed |
-| port skew | 50 ps at port registers | passed (F3: 61) | F5 sign-off (`clocks`) | met |
-| clock slew | 60 ps | 68.4 ps at TT on 10 of 21,094 clock pins (F3: 100 on 115) | F5 sign-off (`clocks`) | missed |
-| slew and capacitance | Liberty and SDC limits | data slew over 320 ps on 413 pins at SS, worst a `scan_out` gate's enable (448 ps; F3: 114 pins) | F5 sign-off (`electrical`) | missed |
-| global routing | no overflow | 0, 28.4% of capacity | F5 (r13) | met |
-| detailed routing | no violation | 0 after seven iterations | F5, and sign-off (`routing`) | met |
-| DRC | no class beyond a stock block's | passed (80 of 400 windows, as the check samples) | F5 sign-off (`drc`) | met |
-| LVS | clean | passed | F5 sign-off (`lvs`) | met |
-| static IR drop | 3% per rail, SoC feed points on M7 | VDD 1.34%, VSS 2.60% | F5 sign-off (`ir`) | met |
-| power | estimate at TT with the workload's activity | 95.8 mW (F3: 88.8) | F5 sign-off (`power`) | figure |
-| grid, placement, macros, parasitics, corners, size | pass | passed | F5 sign-off | met |
-| SLVT share | at most 25% of cells | 7.97% | F5, `scripts/slvt_share.py` on `6_final.v` | met |
-| scan chains | 16 balanced chains, shift on the final netlist | 16 chains, 21,094 flops; shift passes at 100 MHz on the final netlist | F5, `scripts/scan_shift.py` | met |
-| four-state simulation | no unknown control output after reset | none | F5, `tests/xprop/run.py` | met |
-| routing layers | signals on M1 to M7 | MAX_ROUTING_LAYER = M7 | F5 | met |
-| constraints | sdc, constrained, exceptions | passed | F5 sign-off | met |
+| sustained bank workload | 6.0 cycles per 8x8 block | 5.982 | F6 sign-off (`bench`, `goals`) | met |
+| dependent chain | 16 cycles per block | 11.968 | F6 sign-off (`bench`) | met |
+| testbench on the RTL | 12 runs pass | 16 of 16 items | F6 sign-off (`bench`) | met |
+| testbench on the synthesized and final netlists | 12 runs pass from every start | 24 of 24 items pass, the reset tests among them | F6 sign-off (`gatesim`) | met |
+| coverage | 90% lines and branches | 100% of lines and branches | F6 sign-off (`coverage`) | met |
+| mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 19 of 20 control (95%); survivors 6 and 101 equivalent (r09) | F6 sign-off (`mutants`) | met |
+| equivalence, RTL to final netlist | equal | passed | F6 sign-off (`equiv`, `rtl`) | met |
+| crossings, structure | listed schemes, no unlisted finding | passed, 7 of 7 | F6 sign-off (`crossings`) | met |
+| cells | about 68,000 planned (corrected from 50,000), ceiling 100,000 | 82,423 placed cells and 14 macros | F6 sign-off (`placement`) | met |
+| outline | 1.6:1 at 54% starting utilization | die 244.442 x 152.675 um, 54.17% at the floorplan | F6, `scripts/utilization.py` | met |
+| clk_core insertion, SS | 350 ps | 421.8 ps (F5: 429.6, F3: 406) | F6, `scripts/clock_tree.tcl` | missed |
+| clk_mem, clk_cmd insertion, SS | 420 ps | 344.3 and 343.7 ps | F6, `scripts/clock_tree.tcl` | met |
+| skew within a clock | 80 ps | clk_core 124.6 ps at SS and 110.1 at FF, 140.3 in shift mode at SS; clk_mem 62.8, clk_cmd 57.7, clk_ring 35.7 | F6, `scripts/clock_tree.tcl` | clk_core missed |
+| divided clocks at crossings | within 80 ps of the core | at most 68.8 ps (clk_core to clk_mem) | F6, `scripts/clock_tree.tcl` | met |
+| crossing table | every synchronous pair within 80 ps, no negative slack | all within 80 ps; worst setup +6.5 ps (clk_core to clk_mem at SS) | F6, `doc/crossings.rst` | met |
+| setup | no negative slack | -79.6 ps at SS on 142 endpoints, the loop-filter port registers behind `lf_ready` (F5: -209.6) | F6 sign-off (`slack`) | missed |
+| hold and removal | no negative slack | -9.5 ps at FF on 2 SRAM write-data inputs in both modes; shift-mode hold at the ring node met | F6 sign-off (`slack`) | missed |
+| port skew | 50 ps at port registers | passed | F6 sign-off (`clocks`) | met |
+| clock slew | 60 ps | passed (F5: 68.4 ps on 10 pins) | F6 sign-off (`clocks`) | met |
+| slew and capacitance | Liberty and SDC limits | data slew over 320 ps on 203 pins at SS, worst 395 ps (F5: 413 pins) | F6 sign-off (`electrical`) | missed |
+| global routing | no overflow | 0, 28.34% of capacity (the ECO's route) | F6 (r16) | met |
+| detailed routing | no violation | 0 after five iterations of the ECO's route | F6, and sign-off (`routing`) | met |
+| DRC | no class beyond a stock block's | passed | F6 sign-off (`drc`) | met |
+| LVS | clean | passed | F6 sign-off (`lvs`) | met |
+| static IR drop | 3% per rail, SoC feed points on M7 | worst rail 2.60% | F6 sign-off (`ir`) | met |
+| power | estimate at TT with the workload's activity | 95.9 mW | F6 sign-off (`power`) | figure |
+| grid, placement, macros, parasitics, corners, size | pass | passed | F6 sign-off | met |
+| SLVT share | at most 25% of cells | 7.89% | F6, `scripts/slvt_share.py` | met |
+| scan chains | 16 balanced chains, shift on the final netlist | 16 chains, 21,094 flops; shift passes at 100 MHz on the final netlist | F6, `scripts/scan_shift.py` | met |
+| four-state simulation | no unknown control output after reset | none | F6, `tests/xprop/run.py` | met |
+| routing layers | signals on M1 to M7 | MAX_ROUTING_LAYER = M7 | F6 | met |
+| constraints | sdc, constrained, exceptions | passed | F6 sign-off | met |
 
 The planned size was corrected to the trial synthesis. The statement of work
 estimated about 50,000 cells, and with `OUTSTANDING` at 16, the low end of
@@ -168,7 +162,7 @@ netlist, coverage, mutants, equivalence, crossings, structure, size,
 placement, macros, grid, parasitics, corners, constraints, exceptions,
 goals and power.
 
-Since F3, and judged on F5's layout (without its ECO stage): the reset
+Since F3, and judged on F5's layout without its ECO stage and on F6's: the reset
 sequence that closes each port with a register of its own clock before the
 logic behind it is reset (one controller for the three domains of
 `rst_core_n`, review case 5 and the six cases of a fresh reading,
@@ -182,28 +176,24 @@ placement. On that layout the testbench on the RTL and both netlists,
 coverage, mutants, equivalence, routing, lvs, IR, port skew and the divided
 clocks' crossings pass (see the table).
 
-Open, each with its figure and cause as found on F5's layout without its
-ECO stage (r15; `signoff/pending` is empty until F6's sign-off run writes
-it again) or as a miss of an own check:
+F6 added the ECO stage's layout: SRAM clock pins on slow leaves buffered
+(clock slew and port skew now pass), and the ECO's route of every net
+after a full global route (no router violation, drc and lvs pass).
 
-- The ECO stage has not yet produced a routed layout. On F6 its sessions
-  met every timing and slew target on estimates, and its detailed route of
-  every net ended with no router violation but 450 nets without wires, for
-  want of guides in the database (r16); the rerun with a full global route
-  is F6's open step. F5b's incremental route stopped on DRT-1231 in the
-  router's third iteration again when run alone, on the same pin.
-- Setup misses by 209.6 ps at SS on 75 endpoints: a clk_core to clk_mem
-  path that the flow's fast-corner hold sessions loaded with three hold
-  buffers, and the loop-filter port registers and one gate's clone enables
-  at up to -35 ps. The ECO stage repairs both in its sessions.
-- Hold misses by 3.9 ps at FF on 5 SRAM write-data inputs.
-- Data slew over its limit on 413 pins at SS, on long high-fanout
-  scan-enable nets (the `scan_out` gates' and clock-gate clones' enables);
-  the ECO's repair and net split leave none in its own session.
-- Clock slew 68.4 ps at TT on 10 clock pins beside the SRAM of bank 5 on
-  one leaf net (60); the ECO now buffers SRAM clock pins on such leaves.
-- The clock tree misses its clk_core targets: insertion 429.6 ps (350) and
-  skew 132.2 ps at SS, 144.3 ps in shift mode (80). Three kinds of attempt
+Open, each with its figure and cause in `signoff/pending` (F6) or as a miss
+of an own check:
+
+- Setup misses by 79.6 ps at SS on 142 endpoints, the loop-filter port
+  registers behind `lf_ready`; hold misses by 9.5 ps at FF on 2 SRAM
+  write-data inputs of bank 6; data slew is over its limit on 203 pins at
+  SS (worst 395 ps, two nets of 15 and 22 loads). The ECO sessions met all
+  three on placement estimates (setup +1.4 ps, hold +15 ps, no slew pin),
+  but its route of every net then gave some nets slower wires. A second
+  ECO pass on the routed database, judged on extracted wires, is the
+  remedy not yet run; its incremental route needs guides written to the
+  database for new nets first (r16).
+- The clock tree misses its clk_core targets: insertion 421.8 ps (350) and
+  skew 124.6 ps at SS, 140.3 ps in shift mode (80). Three kinds of attempt
   have not closed them: the stock tree (F1 to F3), the tree structures of
   r11 (clone clusters, clone cells, trunk lengths and cells, branch taps;
   best 375 ps and 70 ps of spread on placement estimates) and the
@@ -211,17 +201,23 @@ it again) or as a miss of an own check:
   for the trunk and the upper H-tree levels are scripted
   (`flow/scripts/trial_clock_wide.tcl`) but not run: they need a routed
   database and a detailed route of their own.
+- The ECO's incremental detailed route stopped on DRT-1231 on untouched
+  pins on F5 and F5b (the same pin again when F5b was run alone); the stage
+  routes every net instead, which costs a full detailed route (70 min).
 - Prediction blocks smaller than 8 samples in either direction are not
   supported (see the specification).
 
 ## Release
 
-Release 1.0 is not made. It needs a `make signoff` from a clean checkout
-that reaches GDS with the ECO stage, followed by `signoff run
-signoff/myeik_ibc.toml --release` on that layout. The views that `make
-views` writes (GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC of
-both modes) have been written and checked on F3's final database only
-(`doc/integration.rst`); the crossing table (`doc/crossings.rst`) is F5's.
+Release 1.0 is not made: F6, the `make signoff` from a clean checkout that
+reached GDS with the ECO stage, failed slack and electrical (above).
+`signoff run signoff/myeik_ibc.toml --release -j 6` on F6's layout was
+started in a second clean clone of `004390f` beside F6's own sign-off run,
+and its record check reads the figures that F6's run wrote; its result is
+in r16 as far as it came. The views that `make views` writes (GDS, LEF
+abstract, Liberty at SS and FF, netlist, SPEF, SDC of both modes) have been
+written and checked on F3's final database (`doc/integration.rst`) and F5's
+(r15); the crossing table (`doc/crossings.rst`) is F6's.
 
 ## Building and testing
 
