@@ -140,8 +140,9 @@ Own checks on F6's final layout
 -------------------------------
 
 ``make -k check-own`` in a second clean clone of 004390f on F6's final
-database (beside ``make signoff``'s sign-off run, which runs them again
-afterwards):
+database, beside ``make signoff``'s sign-off run; ``make signoff`` then ran
+them itself and printed the same verdicts (clock tree FAIL with 6 misses,
+the others PASS; the feed point check passed):
 
 ==========================  =============================================  ================
 check                       F6                                             F5 without ECO
@@ -217,4 +218,25 @@ The release run
    ``runs/signoff.csv`` was replaced by the one that F6's run wrote as soon
    as that run ended, so that its record check compares with F6's figures
    (``--release`` refuses ``--record``: a release compares with a record
-   written by a run of its own).
+   written by a run of its own). It ended:
+
+   .. code-block:: text
+
+      SIGNOFF FAIL myeik_ibc (not signed off): 27 passed; failed: slack, electrical;
+      not applicable: frozen, antenna, rebuilt, levels, faults
+
+   with the same items failing as in F6's own run, and record passing
+   (17 of 17 items within 2% of F6's recorded figures).
+
+Views
+-----
+
+``make views`` in F6's ``make signoff`` wrote and read back every view of
+F6's final database (``VIEWS PASS``): GDS (126.6 MB), the LEF abstract
+(244.442 x 152.675 um, 1,097 pins), Liberty at SS and FF (1,095 ports, 1,648
+arc sets each; clk_core insertion 244.9 to 390.0 ps at SS and 175.8 to
+302.4 ps at FF; ``lf_valid`` clock to output 565.6 ps at SS and 362.5 ps at
+FF at 4 fF), the netlist with its SPEF at each corner, and the model SDC
+(the functional one less its ``set_driving_cell`` line). ``make signoff``
+ended with ``power sources exit 0, signoff exit 1, own checks exit 2, views
+exit 0``.

@@ -28,8 +28,8 @@ crossings. Setup missed by 79.6 ps at SS on the loop-filter port registers
 behind `lf_ready`, hold by 9.5 ps at FF on two SRAM inputs, and data slew on
 203 pins: the ECO's route of every net left some nets slower than the
 estimates its sessions judged them by. Both misses are in
-`signoff/pending`. `signoff run --release` on F6's layout was started in a
-second clone of `004390f` (below).
+`signoff/pending`. `signoff run --release` on F6's layout failed on the
+same two checks (below).
 
 ## Targets and results
 
@@ -211,13 +211,16 @@ of an own check:
 
 Release 1.0 is not made: F6, the `make signoff` from a clean checkout that
 reached GDS with the ECO stage, failed slack and electrical (above).
-`signoff run signoff/myeik_ibc.toml --release -j 6` on F6's layout was
-started in a second clean clone of `004390f` beside F6's own sign-off run,
-and its record check reads the figures that F6's run wrote; its result is
-in r16 as far as it came. The views that `make views` writes (GDS, LEF
+`signoff run signoff/myeik_ibc.toml --release -j 6` on F6's layout, in a
+second clean clone of `004390f` whose record check read the figures that
+F6's run wrote: **SIGNOFF FAIL myeik_ibc (not signed off): 27 passed;
+failed: slack, electrical** (r16). The misses that stand are those of the
+open list above: setup -79.6 ps, hold -9.5 ps, data slew on 203 pins, and
+the own clock tree's clk_core insertion 421.8 ps and skew 124.6 ps. The views that `make views` writes (GDS, LEF
 abstract, Liberty at SS and FF, netlist, SPEF, SDC of both modes) have been
-written and checked on F3's final database (`doc/integration.rst`) and F5's
-(r15); the crossing table (`doc/crossings.rst`) is F6's.
+written and checked on F3's final database (`doc/integration.rst`), F5's
+(r15) and F6's (r16, `VIEWS PASS`); the crossing table (`doc/crossings.rst`)
+is F6's.
 
 ## Building and testing
 
