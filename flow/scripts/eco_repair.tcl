@@ -1,6 +1,8 @@
 # ECO stage: repair of one corner and one mode on the extracted routed database
 
 source $::env(SCRIPTS_DIR)/util.tcl
+# ECO_STEM names this pass's files (5_4_eco for the first pass, 5_5_eco for the second).
+set eco_stem [expr {[info exists ::env(ECO_STEM)] ? $::env(ECO_STEM) : "5_4_eco"}]
 file delete -force $::env(ECO_DONE_FILE)
 
 # Libraries of this corner
@@ -28,10 +30,10 @@ remove_fillers
 # own changes the same way (with the SPEF alone it falls back to wire load models, EST-0027, and
 # stops on RSZ-0089).
 source [file join [file dirname [info script]] eco_changes.tcl]
-lassign [eco_read_record $::env(RESULTS_DIR)/5_4_eco_before.txt] cells_before nets_before
+lassign [eco_read_record $::env(RESULTS_DIR)/${eco_stem}_before.txt] cells_before nets_before
 set changed [eco_changed_nets [ord::get_db_block] $nets_before]
-set spef $::env(RESULTS_DIR)/5_4_eco_session.spef
-set dropped [eco_filter_spef $::env(RESULTS_DIR)/5_4_eco.spef $changed $spef]
+set spef $::env(RESULTS_DIR)/${eco_stem}_session.spef
+set dropped [eco_filter_spef $::env(RESULTS_DIR)/${eco_stem}.spef $changed $spef]
 puts "eco: [llength $changed] nets changed since extraction, $dropped left out of the SPEF"
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
@@ -228,6 +230,13 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
   eco_split_slow_nets $::env(MYEIK_ECO_SPLIT_BUFFER)
   repair_timing -setup -verbose
 } else {
+  # Slew limits bind at every corner that sign-off reads. On F6's routed database the slow
+  # session's repair left 18 pins over 320 ps at FF alone, the test-enable pins of clock gate
+  # clones at 321 to 331 ps, so each hold session repairs its own corner's slew first.
+  if {[sta::max_slew_violation_count] > 0} {
+    repair_design -verbose -slew_margin $::env(MYEIK_ECO_SLEW_MARGIN) -cap_margin $::env(MYEIK_ECO_CAP_MARGIN)
+    eco_split_slow_nets $::env(MYEIK_ECO_SPLIT_BUFFER)
+  }
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
 
@@ -236,8 +245,8 @@ report_check_types -max_slew -max_capacitance -violators -max_count 20 -digits 1
 report_checks -path_delay min -group_path_count 5 -format end -digits 1
 report_checks -path_delay max -group_path_count 5 -format end -digits 1
 
-write_db $::env(RESULTS_DIR)/5_4_eco.odb.tmp
-file rename -force $::env(RESULTS_DIR)/5_4_eco.odb.tmp $::env(RESULTS_DIR)/5_4_eco.odb
+write_db $::env(RESULTS_DIR)/${eco_stem}.odb.tmp
+file rename -force $::env(RESULTS_DIR)/${eco_stem}.odb.tmp $::env(RESULTS_DIR)/${eco_stem}.odb
 set marker [open $::env(ECO_DONE_FILE) w]
 puts $marker "repaired $session"
 close $marker

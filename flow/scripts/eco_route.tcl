@@ -1,16 +1,18 @@
 # ECO stage: legalize and route what the repair sessions changed, then fill
 
 source $::env(SCRIPTS_DIR)/util.tcl
+# ECO_STEM names this pass's files (5_4_eco for the first pass, 5_5_eco for the second).
+set eco_stem [expr {[info exists ::env(ECO_STEM)] ? $::env(ECO_STEM) : "5_4_eco"}]
 file delete -force $::env(ECO_DONE_FILE)
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_4_eco.odb
+read_db $::env(RESULTS_DIR)/${eco_stem}.odb
 set block [ord::get_db_block]
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 # Changes against the routed database
 source [file join [file dirname [info script]] eco_changes.tcl]
-lassign [eco_read_record $::env(RESULTS_DIR)/5_4_eco_before.txt] cells_before nets_before
+lassign [eco_read_record $::env(RESULTS_DIR)/${eco_stem}_before.txt] cells_before nets_before
 
 set new_cells {}
 set resized_cells {}
@@ -190,6 +192,56 @@ foreach net [$block getNets] {
     lappend unguided [$net getName]
   }
 }
+# After the incremental global route, nets that it has not written back get guides of their own
+# (F6's database in the second pass: 227 of 2,961 rerouted nets had none): a box over the net's
+# pins, widened by one global-routing cell (0.57 um) on each side and snapped to that grid, on
+# M1 to M4, which the detailed router connects through their overlap. The route of every net
+# writes every guide itself, so there a missing guide stops the stage.
+proc eco_net_box {net} {
+  set x0 {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend x0 [$box xMin]; lappend y0 [$box yMin]; lappend x1 [$box xMax]; lappend y1 [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend x0 [$box xMin]; lappend y0 [$box yMin]; lappend x1 [$box xMax]; lappend y1 [$box yMax]
+  }
+  return [list [tcl::mathfunc::min {*}$x0] [tcl::mathfunc::min {*}$y0] \
+    [tcl::mathfunc::max {*}$x1] [tcl::mathfunc::max {*}$y1]]
+}
+if {[llength $unguided] && !$reroute_all} {
+  set tech [ord::get_db_tech]
+  set die [$block getDieArea]
+  set gcell 570
+  set shown 0
+  foreach name $unguided {
+    set net [$block findNet $name]
+    lassign [eco_net_box $net] x0 y0 x1 y1
+    if {$shown < 10} {
+      puts "eco: no guide on $name ([llength [$net getITerms]] pins, box\
+        [expr {($x1 - $x0) / 1000.0}] x [expr {($y1 - $y0) / 1000.0}] um,\
+        [expr {[dict exists $touched $name] ? "rerouted" : "not rerouted"}])"
+      incr shown
+    }
+    set x0 [expr {max([$die xMin], ($x0 / $gcell - 1) * $gcell)}]
+    set y0 [expr {max([$die yMin], ($y0 / $gcell - 1) * $gcell)}]
+    set x1 [expr {min([$die xMax], ($x1 / $gcell + 2) * $gcell)}]
+    set y1 [expr {min([$die yMax], ($y1 / $gcell + 2) * $gcell)}]
+    foreach layer_name {M1 M2 M3 M4} {
+      set layer [$tech findLayer $layer_name]
+      odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+  }
+  puts "eco: [llength $unguided] nets without a guide after the incremental global route got boxes over their pins"
+  set still {}
+  foreach name $unguided {
+    if {[llength [[$block findNet $name] getGuides]] == 0} {
+      lappend still $name
+    }
+  }
+  set unguided $still
+}
 if {[llength $unguided]} {
   error "eco_route: [llength $unguided] nets have no guide in the database: [lrange $unguided 0 19]"
 }
@@ -199,7 +251,7 @@ puts "eco: every net of two pins or more has guides in the database"
 # The thread count is held at MYEIK_ECO_THREADS, because a full detailed route of this design
 # peaked at 33 GB.
 set_thread_count [expr {min($::env(NUM_CORES), $::env(MYEIK_ECO_THREADS))}]
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set drc_report $::env(REPORTS_DIR)/${eco_stem}_drc.rpt
 file delete -force $drc_report
 
 # A detailed route on a routed database can stop with DRT-1231 (a pin without an access point)
@@ -264,8 +316,8 @@ if {$violations > 0} {
   error "eco_route: detailed routing left $violations violations ($drc_report)"
 }
 # The router's result is kept before it is judged, so that a failed judgement can be read.
-write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+write_db $::env(RESULTS_DIR)/${eco_stem}_routed.odb
+check_antennas -report_file $::env(REPORTS_DIR)/${eco_stem}_antennas.log
 if {![design_is_routed -verbose]} {
   error "eco_route: the design has unrouted nets"
 }
