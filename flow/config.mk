@@ -132,16 +132,6 @@ export MYEIK_TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 # against the Liberty limits.
 export MYEIK_ECO_SLEW_MARGIN = 10
 export MYEIK_ECO_CAP_MARGIN = 10
-# Wire estimate of changed nets in the slow-corner sessions (set_wire_rc -signal; kohm/um, fF/um):
-# twice the platform's 32.3 ohm/um and 0.173 fF/um. On F6's final layout the ECO-made nets behind
-# lf_ready were routed at 2.08 and 1.91 times their pins' half-perimeter (188.5 and 207.2 um,
-# 14 and 21 loads), and their far loads read 394 and 387 ps of slew extracted against 116 and
-# 143 ps estimated; over the 5,067 signal nets longer than 40 um, routed length was 1.22 times
-# the half-perimeter at the median and 2.42 at the 90th percentile, at 30.3 ohm/um and 0.181
-# fF/um (median). Hold sessions keep the platform's estimate, since a slower estimate would
-# hide hold misses.
-export MYEIK_ECO_SLOW_SIGNAL_RES = 6.46E-02
-export MYEIK_ECO_SLOW_SIGNAL_CAP = 3.47E-01
 # Signal nets of cells within this distance (um, same row) of a new or resized cell are routed
 # again in the ECO (eco_route.tcl): on F5b's database 0.3 um takes in both nets whose pins lost
 # their access point (DRT-1231): 3,878 more nets than the ECO changed.

@@ -36,12 +36,6 @@ set spef $::env(RESULTS_DIR)/${eco_stem}_session.spef
 set dropped [eco_filter_spef $::env(RESULTS_DIR)/${eco_stem}.spef $changed $spef]
 puts "eco: [llength $changed] nets changed since extraction, $dropped left out of the SPEF"
 source $::env(LAYER_PARASITICS_FILE)
-# Changed nets at the slow corner are estimated at twice the platform's wire length: the router
-# gave the ECO's own nets up to twice their half-perimeter on F6 (MYEIK_ECO_SLOW_SIGNAL_* in
-# flow/config.mk).
-if {$corner eq "slow"} {
-  set_wire_rc -signal -resistance $::env(MYEIK_ECO_SLOW_SIGNAL_RES) -capacitance $::env(MYEIK_ECO_SLOW_SIGNAL_CAP)
-}
 estimate_parasitics -placement
 read_spef $spef
 
