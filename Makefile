@@ -86,10 +86,13 @@ FUNC_SDC = flow/myeik_ibc.sdc
 # Nets whose pins lost their access point in a failed detailed route of the ECO, for the next attempt
 ECO_BLOCKED = $(RESULTS)/5_4_eco_blocked.txt
 # The ECO's detailed route attempts in order (eco_route.tcl): 'incremental' reroutes the nets that
-# the ECO changed and those beside its cells, 'all' every net from its guides. F5b's incremental
+# the ECO changed and those beside its cells, 'guides' every net on the flow's own guides with new
+# guides for the changed nets, 'all' every net after a new global route. F5b's incremental
 # attempts stopped on DRT-1231 in the router's third iteration, after 55 min, on the same pin at
-# the same thread count each time (runs/r16), so the stage routes every net at once.
-MYEIK_ECO_ROUTE_MODES ?= all
+# the same thread count each time (runs/r16), and so did one on F6's routed database after 75 min
+# (runs/r17); the route of every net after a new global route lengthened nets that the ECO had not
+# changed (r16, r17). The stage therefore routes every net on its kept guides first.
+MYEIK_ECO_ROUTE_MODES ?= guides all
 
 route: grt
 	$(ORFS) route
@@ -118,6 +121,7 @@ $(ECO): $(LOGS)/5_3_fillcell.log $(ECO_SCRIPTS)
 	  attempt=$$((attempt + 1)); rm -f $(ECO).ok; \
 	  $(ORFS) run ECO_DONE_FILE=$(abspath $(ECO)).ok ECO_BLOCKED=$(abspath $(ECO_BLOCKED)) \
 	    ECO_REROUTE_ALL=$$(test $$mode = all && echo 1 || echo 0) \
+	    ECO_KEEP_GUIDES=$$(test $$mode = guides && echo 1 || echo 0) \
 	    RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt; \
 	  test -f $(ECO).ok && break; \
 	  test ! -f $(ECO_BLOCKED).new || mv $(ECO_BLOCKED).new $(ECO_BLOCKED); \

@@ -35,6 +35,17 @@ puts "eco: [llength $new_cells] new cells, [llength $resized_cells] resized,\
   [expr {[dict size $cells_before] - [llength [$block getInsts]] + [llength $new_cells]}] removed"
 
 set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL)}]
+# Route of every net on kept guides (ECO_KEEP_GUIDES): the incremental global route gives the
+# changed nets new guides, every other net keeps the guides of the flow's own global route, and
+# then every net loses its wires, so that the detailed router routes the whole block from those
+# guides as the flow's route stage did. On F6 the route of every net after a new global route
+# (ECO_REROUTE_ALL) lengthened nets that the ECO had not changed, with the congestion of its new
+# cells: the loop-filter nets net12347 and net12354 from 115.8 and 133.2 um to 188.5 and
+# 207.2 um, whose far loads then read 395 ps of slew and -79.6 ps of setup at sign-off.
+set keep_guides [expr {[info exists ::env(ECO_KEEP_GUIDES)] && $::env(ECO_KEEP_GUIDES)}]
+if {$reroute_all && $keep_guides} {
+  error "eco_route: ECO_REROUTE_ALL and ECO_KEEP_GUIDES exclude each other"
+}
 
 # Legalization of new and resized cells
 # Guides come from the database, so the incremental route starts from the global route.
@@ -111,7 +122,12 @@ proc eco_neighbour_nets {block cells margin_um} {
   }
   return $nets
 }
-set neighbours [eco_neighbour_nets $block [concat $new_cells $resized_cells] $::env(MYEIK_ECO_NEIGHBOUR_MARGIN)]
+# With kept guides every wire is routed again anyway, so only the changed nets get new guides.
+if {$keep_guides} {
+  set neighbours [dict create]
+} else {
+  set neighbours [eco_neighbour_nets $block [concat $new_cells $resized_cells] $::env(MYEIK_ECO_NEIGHBOUR_MARGIN)]
+}
 set added 0
 dict for {name net} $neighbours {
   if {![dict exists $touched $name]} {
@@ -179,6 +195,20 @@ if {!$reroute_all} {
   # On F3's database an incremental route of a few repaired nets ended with GRT-0116
   # (congestion), so any overflow is left to the detailed router, whose violations stop the stage.
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+}
+if {$keep_guides} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: every net routed again on its guides: $destroyed nets lost their wires"
 }
 
 # The detailed router reads its guides from the database: a net of two pins or more without one
