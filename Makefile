@@ -92,6 +92,9 @@ ECO_BLOCKED = $(RESULTS)/5_4_eco_blocked.txt
 # the same thread count each time (runs/r16), and so did one on F6's routed database after 75 min
 # (runs/r17); the route of every net after a new global route lengthened nets that the ECO had not
 # changed (r16, r17). The stage therefore routes every net on its kept guides first.
+# 'guides-global' gives the changed nets guides from a full global route and the others their
+# recorded ones back; its steps up to the detailed route were run once on F6c's repaired database
+# (r17), its detailed route not yet.
 MYEIK_ECO_ROUTE_MODES ?= guides all
 
 route: grt
@@ -121,7 +124,8 @@ $(ECO): $(LOGS)/5_3_fillcell.log $(ECO_SCRIPTS)
 	  attempt=$$((attempt + 1)); rm -f $(ECO).ok; \
 	  $(ORFS) run ECO_DONE_FILE=$(abspath $(ECO)).ok ECO_BLOCKED=$(abspath $(ECO_BLOCKED)) \
 	    ECO_REROUTE_ALL=$$(test $$mode = all && echo 1 || echo 0) \
-	    ECO_KEEP_GUIDES=$$(test $$mode = guides && echo 1 || echo 0) \
+	    ECO_KEEP_GUIDES=$$(case $$mode in (guides*) echo 1;; (*) echo 0;; esac) \
+	    ECO_NEW_GUIDES=$$(test $$mode = guides-global && echo global || echo incremental) \
 	    RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt; \
 	  test -f $(ECO).ok && break; \
 	  test ! -f $(ECO_BLOCKED).new || mv $(ECO_BLOCKED).new $(ECO_BLOCKED); \

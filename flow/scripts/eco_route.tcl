@@ -46,10 +46,16 @@ set keep_guides [expr {[info exists ::env(ECO_KEEP_GUIDES)] && $::env(ECO_KEEP_G
 if {$reroute_all && $keep_guides} {
   error "eco_route: ECO_REROUTE_ALL and ECO_KEEP_GUIDES exclude each other"
 }
+# ECO_NEW_GUIDES=global (with kept guides): the changed nets take their guides from a full global
+# route of the repaired block, and every other net gets its recorded guides back, in place of the
+# incremental global route, which wrote no guide for the 450 nets that F6's sessions made (F6c
+# gave them boxes on M1 to M4, and their far loads read up to 404 ps of slew).
+set global_guides [expr {$keep_guides && [info exists ::env(ECO_NEW_GUIDES)] && $::env(ECO_NEW_GUIDES) eq "global"}]
+set incremental_grt [expr {!$reroute_all && !$global_guides}]
 
 # Legalization of new and resized cells
 # Guides come from the database, so the incremental route starts from the global route.
-if {!$reroute_all} {
+if {$incremental_grt} {
   grt::have_routes
   global_route -start_incremental
 }
@@ -176,9 +182,52 @@ if {$reroute_all} {
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 }
 
+if {$global_guides} {
+  set kept [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    if {[llength $guides]} {
+      dict set kept [$net getName] $guides
+    }
+  }
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  global_route -congestion_iterations 30 -allow_congestion -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  dict for {name guides} $kept {
+    set net [$block findNet $name]
+    $net clearGuides
+    foreach item $guides {
+      lassign $item layer via_layer x0 y0 x1 y1 congested to_term jumper
+      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $guide setIsConnectedToTerm $to_term
+      $guide setIsJumper $jumper
+    }
+  }
+  puts "eco: every net routed again on its guides: $destroyed nets lost their wires, [dict size $kept]\
+    unchanged nets got their recorded guides back after a full global route"
+}
+
 # The changes come from other sessions, so the incremental router has not seen them. Taking
 # one pin off each touched net and putting it back marks the net for rerouting.
-if {!$reroute_all} {
+if {$incremental_grt} {
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -196,7 +245,7 @@ if {!$reroute_all} {
   # (congestion), so any overflow is left to the detailed router, whose violations stop the stage.
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 }
-if {$keep_guides} {
+if {$keep_guides && !$global_guides} {
   set destroyed 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -240,7 +289,7 @@ proc eco_net_box {net} {
   return [list [tcl::mathfunc::min {*}$x0] [tcl::mathfunc::min {*}$y0] \
     [tcl::mathfunc::max {*}$x1] [tcl::mathfunc::max {*}$y1]]
 }
-if {[llength $unguided] && !$reroute_all} {
+if {[llength $unguided] && $incremental_grt} {
   set tech [ord::get_db_tech]
   set die [$block getDieArea]
   set gcell 570
