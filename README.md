@@ -31,11 +31,27 @@ estimates its sessions judged them by. Both misses are in
 `signoff/pending`. `signoff run --release` on F6's layout failed on the
 same two checks (below).
 
+Since F6 (`runs/r17_eco_route_guides.rst`): the cause of F6's misses is
+known. The ECO's route of every net after a new global route gave nets
+that the ECO had not changed longer wires (the two `lf_ready` nets with 14
+and 21 loads from 116 and 133 um to 189 and 207 um, 394 ps of slew at
+their far loads), so what its sessions had judged on extracted wires no
+longer held. The ECO now routes every net on kept guides (`26f5da1`):
+only the changed nets get new guides. Trial F6c, that ECO stage on a copy
+of F6's routed database (which a clean `make signoff` of `26f5da1` is
+expected to reproduce, though it is no such run), gave **SIGNOFF OPEN myeik_ibc (not
+signed off): 26 passed; open: slack, electrical**: hold met (+2.1 ps at
+FF), setup -24.8 ps at SS on 22 loop-filter endpoints (F6: -79.6 on 142)
+and data slew over its limit on 163 pins at SS, all on five scan-enable
+nets of 61 to 105 loads that the ECO's repairs buffered (F6: 203). Both
+stand in `signoff/pending` with F6c's figures, and `runs/signoff.csv`
+holds F6c's record.
+
 ## Targets and results
 
 Figures are release run F6's final layout (F6 below), from its whole
 `signoff` run and from the own checks on its final database, unless another
-run is named; F5's are in `runs/r15_release_f5.rst`. Runs are listed in
+run is named (trial F6c, r17, for setup, hold and slew); F5's are in `runs/r15_release_f5.rst`. Runs are listed in
 [runs/table.rst](runs/table.rst). The design is one flat level, so the flat
 timing of the whole block is the level's own.
 
@@ -56,11 +72,11 @@ timing of the whole block is the level's own.
 | skew within a clock | 80 ps | clk_core 124.6 ps at SS and 110.1 at FF, 140.3 in shift mode at SS; clk_mem 62.8, clk_cmd 57.7, clk_ring 35.7 | F6, `scripts/clock_tree.tcl` | clk_core missed |
 | divided clocks at crossings | within 80 ps of the core | at most 68.8 ps (clk_core to clk_mem) | F6, `scripts/clock_tree.tcl` | met |
 | crossing table | every synchronous pair within 80 ps, no negative slack | all within 80 ps; worst setup +6.5 ps (clk_core to clk_mem at SS) | F6, `doc/crossings.rst` | met |
-| setup | no negative slack | -79.6 ps at SS on 142 endpoints, the loop-filter port registers behind `lf_ready` (F5: -209.6) | F6 sign-off (`slack`) | missed |
-| hold and removal | no negative slack | -9.5 ps at FF on 2 SRAM write-data inputs in both modes; shift-mode hold at the ring node met | F6 sign-off (`slack`) | missed |
+| setup | no negative slack | -79.6 ps at SS on 142 endpoints, the loop-filter port registers behind `lf_ready` (F5: -209.6); trial F6c: -24.8 ps on 22 | F6 sign-off (`slack`); F6c (r17) | missed |
+| hold and removal | no negative slack | -9.5 ps at FF on 2 SRAM write-data inputs in both modes; shift-mode hold at the ring node met; trial F6c: met, +2.1 ps at FF | F6 sign-off (`slack`); F6c (r17) | missed in F6, met in F6c |
 | port skew | 50 ps at port registers | passed | F6 sign-off (`clocks`) | met |
 | clock slew | 60 ps | passed (F5: 68.4 ps on 10 pins) | F6 sign-off (`clocks`) | met |
-| slew and capacitance | Liberty and SDC limits | data slew over 320 ps on 203 pins at SS, worst 395 ps (F5: 413 pins) | F6 sign-off (`electrical`) | missed |
+| slew and capacitance | Liberty and SDC limits | data slew over 320 ps on 203 pins at SS, worst 395 ps (F5: 413 pins); trial F6c: 163 pins, worst 404 ps, on 5 scan-enable nets | F6 sign-off (`electrical`); F6c (r17) | missed |
 | global routing | no overflow | 0, 28.34% of capacity (the ECO's route) | F6 (r16) | met |
 | detailed routing | no violation | 0 after five iterations of the ECO's route | F6, and sign-off (`routing`) | met |
 | DRC | no class beyond a stock block's | passed | F6 sign-off (`drc`) | met |
@@ -119,11 +135,17 @@ estimate, and it stays well under the ceiling of 100,000 cells.
   write the list from a floorplan built in a clean folder.
 - The ECO stage begins with a session at TT that gives each SRAM clock pin
   (25 fF) a buffer of its own where a register clock pin on its leaf net
-  is over 55 ps, and its detailed route routes every net again after a
-  full global route (`MYEIK_ECO_ROUTE_MODES`): the incremental router
-  stopped on DRT-1231 on untouched pins (F5, F5b), and the incremental
-  global route left the repair sessions' new nets without guides in the
-  database, where the detailed router reads them (F6, r16).
+  is over 55 ps; each hold session repairs its own corner's slew before
+  hold. Its detailed route routes every net again on kept guides
+  (`MYEIK_ECO_ROUTE_MODES = guides all`): the changed nets get new guides
+  from the incremental global route, every other net keeps the flow's
+  own, and nets that the incremental global route leaves without a guide
+  (450 on F6's database) get a box over their pins on M1 to M4. A new
+  global route of every net, F6's ECO route and now the fallback,
+  lengthened nets that the ECO had not changed (the `lf_ready` nets from
+  116 and 133 um to 189 and 207 um), the cause of F6's setup and slew
+  misses; the incremental router stopped on DRT-1231 in its third
+  iteration on three databases (F5, F5b, F6a; r16, r17).
 - A sign-off run must not share the machine with detailed routing: together
   they ran out of memory twice (F2's router, and F5b's ECO route at 33.8 GB
   while a sign-off run compiled its benches).
@@ -178,20 +200,25 @@ clocks' crossings pass (see the table).
 
 F6 added the ECO stage's layout: SRAM clock pins on slow leaves buffered
 (clock slew and port skew now pass), and the ECO's route of every net
-after a full global route (no router violation, drc and lvs pass).
+after a full global route (no router violation, drc and lvs pass). Trial
+F6c (r17) routed the same ECO on kept guides with no router violation:
+hold met, setup and slew misses smaller, drc and lvs pass.
 
 Open, each with its figure and cause in `signoff/pending` (F6) or as a miss
 of an own check:
 
-- Setup misses by 79.6 ps at SS on 142 endpoints, the loop-filter port
-  registers behind `lf_ready`; hold misses by 9.5 ps at FF on 2 SRAM
-  write-data inputs of bank 6; data slew is over its limit on 203 pins at
-  SS (worst 395 ps, two nets of 15 and 22 loads). The ECO sessions met all
-  three on placement estimates (setup +1.4 ps, hold +15 ps, no slew pin),
-  but its route of every net then gave some nets slower wires. A second
-  ECO pass on the routed database, judged on extracted wires, is the
-  remedy not yet run; its incremental route needs guides written to the
-  database for new nets first (r16).
+- Setup and slew (F6c, r17): setup misses by 24.8 ps at SS on 22
+  loop-filter port registers behind `lf_ready` (F6: 79.6 ps on 142), and
+  data slew is over its limit on 163 pins at SS, all on five scan-enable
+  nets of 61 to 105 loads that buffers of the ECO's `repair_design` drive
+  (F6: 203 pins). Hold is met in F6c (F6: -9.5 ps at FF). Three kinds of
+  ECO route have been tried: every net after a new global route (F6; it
+  lengthened untouched nets), the incremental route (F5, F5b, F6a; each
+  stopped on DRT-1231), and every net on kept guides (F6c). Not tried
+  yet: guides from a full global route for the ECO's nets (route mode
+  `guides-global`, `1cecf70`, whose detailed route has not run to its
+  end), and a fanout bound on the nets that the ECO's repairs build. F6c
+  is a trial on a copy of F6's database, not a `make signoff` run.
 - The clock tree misses its clk_core targets: insertion 421.8 ps (350) and
   skew 124.6 ps at SS, 140.3 ps in shift mode (80). Three kinds of attempt
   have not closed them: the stock tree (F1 to F3), the tree structures of
@@ -202,15 +229,24 @@ of an own check:
   (`flow/scripts/trial_clock_wide.tcl`) but not run: they need a routed
   database and a detailed route of their own.
 - The ECO's incremental detailed route stopped on DRT-1231 on untouched
-  pins on F5 and F5b (the same pin again when F5b was run alone); the stage
-  routes every net instead, which costs a full detailed route (70 min).
+  pins in its third iteration on F5, F5b and F6a, after about an hour each
+  time (r16, r17); its cause is not known. The stage routes every net on
+  kept guides instead, which costs a full detailed route (about 70 to 90
+  min).
+- The incremental global route writes no guide into the database for the
+  nets that the repair sessions made (450 on F6's database, 227 on F6a's),
+  so the ECO's route gives them boxes over their pins on M1 to M4, which
+  keep long ones off M5 to M7. Guides from a full global route for those
+  nets alone would serve them better; not tried.
 - Prediction blocks smaller than 8 samples in either direction are not
   supported (see the specification).
 
 ## Release
 
 Release 1.0 is not made: F6, the `make signoff` from a clean checkout that
-reached GDS with the ECO stage, failed slack and electrical (above).
+reached GDS with the ECO stage, failed slack and electrical (above), and
+trial F6c, which routes the same ECO on kept guides, still leaves setup
+and slew open (r17). No `make signoff` of the current flow has been run.
 `signoff run signoff/myeik_ibc.toml --release -j 6` on F6's layout, in a
 second clean clone of `004390f` whose record check read the figures that
 F6's run wrote: **SIGNOFF FAIL myeik_ibc (not signed off): 27 passed;
