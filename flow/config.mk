@@ -138,6 +138,11 @@ export MYEIK_ECO_CAP_MARGIN = 10
 export MYEIK_ECO_NEIGHBOUR_MARGIN = 0.3
 # Buffer for the nets that stay over their slew limit on extracted wires (eco_repair.tcl)
 export MYEIK_ECO_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L
+# Changed nets this wide and this slow on their estimate (ps) are split in the first slow session:
+# on trial F6c five such scan-enable nets (61 to 105 loads, 149 to 194 ps estimated) read 319 to
+# 398 ps extracted, against the limit of 320 (runs/r17).
+export MYEIK_ECO_WIDE_LOADS = 48
+export MYEIK_ECO_WIDE_SLEW = 140
 # The ECO's detailed route routes every net (MYEIK_ECO_ROUTE_MODES in the Makefile) with as many
 # threads as F5's route stage, which peaked at 34.9 GB with fourteen; nothing else may run beside it.
 export MYEIK_ECO_THREADS = 14

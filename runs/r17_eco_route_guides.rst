@@ -190,4 +190,16 @@ Next
    every net had guides). Its detailed route was started on a copy of
    F6c's repaired database after this record; see the table of runs for
    whether it ended. A fanout bound on the nets that the ECO's repairs
-   build would meet the scan-enable nets' slew at its cause.
+   build would meet the scan-enable nets' slew at its cause: on F6c's
+   final database the five nets read 149 to 194 ps at their far loads on
+   placement estimates and 319 to 398 ps on sign-off's SS SPEF (2.0 to
+   2.4 times), so the slow session's 10% slew margin cannot cover them,
+   while a split of every ECO-made net of more than about 48 loads whose
+   estimate is over 140 ps would have taken in all five. The first slow
+   session now does that (``MYEIK_ECO_WIDE_LOADS`` = 48,
+   ``MYEIK_ECO_WIDE_SLEW`` = 140 ps, ``eco_split_wide_nets``). Run as the
+   ECO's sessions on another copy of F6's routed database before its ECO
+   (F6d, sessions only, no route), it split 13 changed nets in one round
+   with 26 buffers, and the session still ended at +2.4 ps of setup with
+   no slew pin over, as F6's and F6c's did. Whether the split nets meet
+   their limit once routed is not yet known.

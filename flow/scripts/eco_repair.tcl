@@ -119,6 +119,14 @@ proc eco_split_slow_nets {buffer_cell} {
     }
     dict set nets [get_full_name $net] $net
   }
+  set count [eco_split_nets $nets $buffer_cell]
+  puts "eco: [dict size $nets] nets over the slew limit split with $count buffers ($buffer_cell)"
+}
+
+# Each net of the dictionary (name to net) gets its loads split in two halves along the longer
+# side of their box, each half behind a buffer at its centre; a net of one or two loads gets one
+# buffer halfway. Returns the number of buffers.
+proc eco_split_nets {nets buffer_cell} {
   set count 0
   dict for {name net} $nets {
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
@@ -155,7 +163,44 @@ proc eco_split_slow_nets {buffer_cell} {
         -location $centre -buffer_name eco_split_$count -net_name eco_split_net_$count
     }
   }
-  puts "eco: [dict size $nets] nets over the slew limit split with $count buffers ($buffer_cell)"
+  return $count
+}
+
+# Wide nets that the ECO made or changed (MYEIK_ECO_WIDE_LOADS, MYEIK_ECO_WIDE_SLEW)
+# On trial F6c (runs/r17) every pin over the slew limit at sign-off sat on one of five scan-enable
+# nets of 61 to 105 loads behind buffers of the ECO's repair_design, 204 to 261 um long, which read
+# 149 to 194 ps at their far loads on placement estimates and 319 to 398 ps extracted. A changed
+# net with at least MYEIK_ECO_WIDE_LOADS loads and an estimated load slew of at least
+# MYEIK_ECO_WIDE_SLEW ps is split in halves, again until none is left (three rounds at most).
+proc eco_split_wide_nets {buffer_cell min_loads min_slew nets_before} {
+  set total 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set nets [dict create]
+    foreach name [eco_changed_nets [ord::get_db_block] $nets_before] {
+      set net [get_nets -quiet $name]
+      if {$net eq ""} {
+        continue
+      }
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      if {[llength $loads] < $min_loads} {
+        continue
+      }
+      set worst 0.0
+      foreach load $loads {
+        set worst [expr {max($worst, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+      }
+      if {$worst >= $min_slew} {
+        dict set nets $name $net
+      }
+    }
+    if {[dict size $nets] == 0} {
+      break
+    }
+    set count [eco_split_nets $nets $buffer_cell]
+    incr total $count
+    puts "eco: round $round: [dict size $nets] changed nets of $min_loads loads or more at $min_slew ps or more split with $count buffers"
+  }
+  puts "eco: $total buffers split wide changed nets ($buffer_cell)"
 }
 
 # Clock pins over the slew bar at the typical corner (ECO_CLOCK_SLEW)
@@ -228,6 +273,7 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
 } elseif {$corner eq "slow"} {
   repair_design -verbose -slew_margin $::env(MYEIK_ECO_SLEW_MARGIN) -cap_margin $::env(MYEIK_ECO_CAP_MARGIN)
   eco_split_slow_nets $::env(MYEIK_ECO_SPLIT_BUFFER)
+  eco_split_wide_nets $::env(MYEIK_ECO_SPLIT_BUFFER) $::env(MYEIK_ECO_WIDE_LOADS) $::env(MYEIK_ECO_WIDE_SLEW) $nets_before
   repair_timing -setup -verbose
 } else {
   # Slew limits bind at every corner that sign-off reads. On F6's routed database the slow

@@ -136,7 +136,9 @@ estimate, and it stays well under the ceiling of 100,000 cells.
 - The ECO stage begins with a session at TT that gives each SRAM clock pin
   (25 fF) a buffer of its own where a register clock pin on its leaf net
   is over 55 ps; each hold session repairs its own corner's slew before
-  hold. Its detailed route routes every net again on kept guides
+  hold, and the first slow session splits changed nets of 48 loads or
+  more whose estimated slew is 140 ps or more (the scan-enable nets that
+  read about twice their estimate once routed, r17). Its detailed route routes every net again on kept guides
   (`MYEIK_ECO_ROUTE_MODES = guides all`): the changed nets get new guides
   from the incremental global route, every other net keeps the flow's
   own, and nets that the incremental global route leaves without a guide
@@ -214,10 +216,11 @@ of an own check:
   (F6: 203 pins). Hold is met in F6c (F6: -9.5 ps at FF). Three kinds of
   ECO route have been tried: every net after a new global route (F6; it
   lengthened untouched nets), the incremental route (F5, F5b, F6a; each
-  stopped on DRT-1231), and every net on kept guides (F6c). Not tried
-  yet: guides from a full global route for the ECO's nets (route mode
-  `guides-global`, `1cecf70`, whose detailed route has not run to its
-  end), and a fanout bound on the nets that the ECO's repairs build. F6c
+  stopped on DRT-1231), and every net on kept guides (F6c). Not yet
+  routed: guides from a full global route for the ECO's nets (route mode
+  `guides-global`, `1cecf70`), and the split of changed nets of 48 loads
+  or more whose estimate is 140 ps or more, which the first slow session
+  now makes (13 nets, 26 buffers in the sessions of trial F6d, r17). F6c
   is a trial on a copy of F6's database, not a `make signoff` run.
 - The clock tree misses its clk_core targets: insertion 421.8 ps (350) and
   skew 124.6 ps at SS, 140.3 ps in shift mode (80). Three kinds of attempt
