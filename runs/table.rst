@@ -50,6 +50,7 @@ F6a    8d15944              ECO route       n/a       n/a             n/a     n/
 F6c    26f5da1              ECO repairs     +1        0               met     n/a       n/a    n/a         r17
 F6c    26f5da1              ECO route       n/a       n/a             n/a     n/a       0      n/a         r17
 F6c    26f5da1              GDS, sign-off   -25       -222            +2      0         0      23,583      r17
+F6d    f635cba              ECO repairs     +1        0               met     n/a       n/a    n/a         r17
 =====  ===================  ==============  ========  ==============  ======  ========  =====  ==========  ================
 
 S2 and P2 ran on a work tree between 9df4315 and bf62331, with the clock
@@ -99,10 +100,12 @@ later commits that change only the ECO stage and the pending list; its
 detailed route row is the router's own count, and its ECO row the last
 slow-corner session's; its ECO route row is the route of every net run
 again by hand at ``004390f``, and its last row is the whole sign-off run,
-read as F1's (r16). F6a, F6b and F6c (r17) are trials of the ECO stage on copies of F6's
+read as F1's (r16). F6a to F6d (r17) are trials of the ECO stage on copies of F6's
 databases, not runs of ``make signoff``: F6a is a second ECO pass on F6's
 final database, whose incremental route stopped on DRT-1231 (its DRC
 figure is the router's count after iteration 1); F6b (one session, setup
 -419 ps) has no row; F6c is the ECO stage of ``26f5da1`` on F6's routed
 database before its ECO, routed on kept guides and taken to GDS, with
-the whole ``signoff`` run on it, read as F1's. Bench runs that decided something are in r02 (throughput) and r03 (mutants).
+the whole ``signoff`` run on it, read as F1's. F6d is the ECO's sessions
+of ``f635cba`` (the wide-net split) on another copy of that database, not
+routed. Bench runs that decided something are in r02 (throughput) and r03 (mutants).
