@@ -93,8 +93,8 @@ ECO_BLOCKED = $(RESULTS)/5_4_eco_blocked.txt
 # (runs/r17); the route of every net after a new global route lengthened nets that the ECO had not
 # changed (r16, r17). The stage therefore routes every net on its kept guides first.
 # 'guides-global' gives the changed nets guides from a full global route and the others their
-# recorded ones back; its steps up to the detailed route were run once on F6c's repaired database
-# (r17), its detailed route not yet.
+# recorded ones back; routed once on F6c's repaired database (F6e, r17), it gave worse setup and
+# hold than 'guides' (-46.1 against -24.8 ps, -7.9 against +2.1 ps), so it is not a default.
 MYEIK_ECO_ROUTE_MODES ?= guides all
 
 route: grt

@@ -187,9 +187,7 @@ Next
    net gets its recorded guides back. Its steps up to the detailed route
    ran on F6c's repaired database in 3.6 min (a global route of 938,283
    um with no overflow; 81,623 unchanged nets got their guides back and
-   every net had guides). Its detailed route was started on a copy of
-   F6c's repaired database after this record; see the table of runs for
-   whether it ended. A fanout bound on the nets that the ECO's repairs
+   every net had guides). F6e below routed it. A fanout bound on the nets that the ECO's repairs
    build would meet the scan-enable nets' slew at its cause: on F6c's
    final database the five nets read 149 to 194 ps at their far loads on
    placement estimates and 319 to 398 ps on sign-off's SS SPEF (2.0 to
@@ -203,3 +201,30 @@ Next
    with 26 buffers, and the session still ended at +2.4 ps of setup with
    no slew pin over, as F6's and F6c's did. Whether the split nets meet
    their limit once routed is not yet known.
+
+F6e: F6c's repairs routed on guides from a full global route
+------------------------------------------------------------
+
+F6c's repaired database (its sessions' ``5_4_eco.odb``) on another copy,
+routed with ``MYEIK_ECO_ROUTE_MODES = guides-global`` (``1cecf70``, 14
+threads) and taken through ORFS's ``finish`` by hand. The detailed router
+ended with no violation after five iterations (36,793, 4,646, 3,036, 115
+and 0) in 1 h 20 min, peaking at 37.5 GB, with 773,078 um of wire and
+988,272 vias. No ``signoff`` run was made on it. A session of our own per
+corner (functional SDC, the final SPEF that ORFS's ``finish`` wrote; on
+F6c the same sessions gave sign-off's own figures, -24.8 ps and +2.1 ps):
+
+=====================  =====================================  =====================================
+figure                 F6e, guides from a full global route   F6c, guide boxes
+=====================  =====================================  =====================================
+setup at SS            -46.1 ps on 61 endpoints (1.223 ns),   -24.8 ps on 22 (0.222 ns)
+                       worst ``u_lf_out.lf_data[136]``
+hold at FF             -7.9 ps on 4 endpoints                 +2.1 ps
+slew pins over, SS     140                                    163
+slew pins over, FF     184                                    192
+=====================  =====================================  =====================================
+
+Guides from a full global route for the ECO's nets made setup and hold
+worse and cut the slew pins by a seventh: the boxes were not what held
+F6c back, and the stage keeps ``guides`` as its first route mode.
+``guides-global`` stays as a mode to be named, not a default.

@@ -51,6 +51,7 @@ F6c    26f5da1              ECO repairs     +1        0               met     n/
 F6c    26f5da1              ECO route       n/a       n/a             n/a     n/a       0      n/a         r17
 F6c    26f5da1              GDS, sign-off   -25       -222            +2      0         0      23,583      r17
 F6d    f635cba              ECO repairs     +1        0               met     n/a       n/a    n/a         r17
+F6e    1cecf70              ECO route, GDS  -46       -1,223          -8      0         0      n/a         r17
 =====  ===================  ==============  ========  ==============  ======  ========  =====  ==========  ================
 
 S2 and P2 ran on a work tree between 9df4315 and bf62331, with the clock
@@ -108,4 +109,7 @@ figure is the router's count after iteration 1); F6b (one session, setup
 database before its ECO, routed on kept guides and taken to GDS, with
 the whole ``signoff`` run on it, read as F1's. F6d is the ECO's sessions
 of ``f635cba`` (the wide-net split) on another copy of that database, not
-routed. Bench runs that decided something are in r02 (throughput) and r03 (mutants).
+routed. F6e is F6c's repaired database routed on guides from a full
+global route (``1cecf70``) and taken to GDS; its slacks are our own
+sessions' on the SPEF of ORFS's ``finish``, one corner each, not a
+``signoff`` run. Bench runs that decided something are in r02 (throughput) and r03 (mutants).

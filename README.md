@@ -216,12 +216,14 @@ of an own check:
   (F6: 203 pins). Hold is met in F6c (F6: -9.5 ps at FF). Three kinds of
   ECO route have been tried: every net after a new global route (F6; it
   lengthened untouched nets), the incremental route (F5, F5b, F6a; each
-  stopped on DRT-1231), and every net on kept guides (F6c). Not yet
-  routed: guides from a full global route for the ECO's nets (route mode
-  `guides-global`, `1cecf70`), and the split of changed nets of 48 loads
-  or more whose estimate is 140 ps or more, which the first slow session
-  now makes (13 nets, 26 buffers in the sessions of trial F6d, r17). F6c
-  is a trial on a copy of F6's database, not a `make signoff` run.
+  stopped on DRT-1231), and every net on kept guides (F6c). Guides
+  from a full global route for the ECO's nets (route mode `guides-global`,
+  trial F6e) came out worse: setup -46.1 ps, hold -7.9 ps, 140 slew pins
+  (own sessions on its final SPEF). Not yet routed: the split of changed
+  nets of 48 loads or more whose estimate is 140 ps or more, which the
+  first slow session now makes (13 nets, 26 buffers in the sessions of
+  trial F6d, r17). F6c to F6e are trials on copies of F6's database, not
+  `make signoff` runs.
 - The clock tree misses its clk_core targets: insertion 421.8 ps (350) and
   skew 124.6 ps at SS, 140.3 ps in shift mode (80). Three kinds of attempt
   have not closed them: the stock tree (F1 to F3), the tree structures of
