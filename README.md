@@ -206,20 +206,20 @@ after a full global route (no router violation, drc and lvs pass). Trial
 F6c (r17) routed the same ECO on kept guides with no router violation:
 hold met, setup and slew misses smaller, drc and lvs pass.
 
-Open, each with its figure and cause in `signoff/pending` (F6) or as a miss
-of an own check:
+Open, each with its figure and cause in `signoff/pending` (F6c) or as a
+miss of an own check:
 
 - Setup and slew (F6c, r17): setup misses by 24.8 ps at SS on 22
   loop-filter port registers behind `lf_ready` (F6: 79.6 ps on 142), and
   data slew is over its limit on 163 pins at SS, all on five scan-enable
   nets of 61 to 105 loads that buffers of the ECO's `repair_design` drive
-  (F6: 203 pins). Hold is met in F6c (F6: -9.5 ps at FF). Three kinds of
+  (F6: 203 pins). Hold is met in F6c (F6: -9.5 ps at FF). Four kinds of
   ECO route have been tried: every net after a new global route (F6; it
   lengthened untouched nets), the incremental route (F5, F5b, F6a; each
-  stopped on DRT-1231), and every net on kept guides (F6c). Guides
-  from a full global route for the ECO's nets (route mode `guides-global`,
-  trial F6e) came out worse: setup -46.1 ps, hold -7.9 ps, 140 slew pins
-  (own sessions on its final SPEF). Not yet routed: the split of changed
+  stopped on DRT-1231), every net on kept guides (F6c), and every net on
+  guides from a full global route for the ECO's nets (route mode
+  `guides-global`, trial F6e), which came out worse: setup -46.1 ps, hold
+  -7.9 ps, 140 slew pins (own sessions on its final SPEF). Not yet routed: the split of changed
   nets of 48 loads or more whose estimate is 140 ps or more, which the
   first slow session now makes (13 nets, 26 buffers in the sessions of
   trial F6d, r17). F6c to F6e are trials on copies of F6's database, not
@@ -241,8 +241,8 @@ of an own check:
 - The incremental global route writes no guide into the database for the
   nets that the repair sessions made (450 on F6's database, 227 on F6a's),
   so the ECO's route gives them boxes over their pins on M1 to M4, which
-  keep long ones off M5 to M7. Guides from a full global route for those
-  nets alone would serve them better; not tried.
+  keep long ones off M5 to M7. Guides from a full global route for the
+  ECO's nets (F6e) did not do better.
 - Prediction blocks smaller than 8 samples in either direction are not
   supported (see the specification).
 
@@ -255,9 +255,8 @@ and slew open (r17). No `make signoff` of the current flow has been run.
 `signoff run signoff/myeik_ibc.toml --release -j 6` on F6's layout, in a
 second clean clone of `004390f` whose record check read the figures that
 F6's run wrote: **SIGNOFF FAIL myeik_ibc (not signed off): 27 passed;
-failed: slack, electrical** (r16). The misses that stand are those of the
-open list above: setup -79.6 ps, hold -9.5 ps, data slew on 203 pins, and
-the own clock tree's clk_core insertion 421.8 ps and skew 124.6 ps. The views that `make views` writes (GDS, LEF
+failed: slack, electrical** (r16). The misses that stood in F6 are setup
+-79.6 ps, hold -9.5 ps, data slew on 203 pins, and the own clock tree's clk_core insertion 421.8 ps and skew 124.6 ps. The views that `make views` writes (GDS, LEF
 abstract, Liberty at SS and FF, netlist, SPEF, SDC of both modes) have been
 written and checked on F3's final database (`doc/integration.rst`), F5's
 (r15) and F6's (r16, `VIEWS PASS`); the crossing table (`doc/crossings.rst`)
