@@ -143,6 +143,10 @@ export MYEIK_ECO_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L
 # 398 ps extracted, against the limit of 320 (runs/r17).
 export MYEIK_ECO_WIDE_LOADS = 48
 export MYEIK_ECO_WIDE_SLEW = 140
+# Setup slack (ps) that the slow sessions repair to on their estimate: on trial F6c the changed
+# nets of lf_ready's buffer tree read +1.4 ps estimated and -24.8 ps on sign-off's SS SPEF once
+# routed (runs/r17), so the estimate needs about 25 ps over zero.
+export MYEIK_ECO_SETUP_MARGIN = 30
 # The ECO's detailed route routes every net (MYEIK_ECO_ROUTE_MODES in the Makefile) with as many
 # threads as F5's route stage, which peaked at 34.9 GB with fourteen; nothing else may run beside it.
 export MYEIK_ECO_THREADS = 14

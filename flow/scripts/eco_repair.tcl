@@ -269,12 +269,12 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
   if {$corner ne "slow"} {
     error "eco_repair: ECO_FINAL_SETUP is for the slow corner"
   }
-  repair_timing -setup -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin $::env(MYEIK_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 } elseif {$corner eq "slow"} {
   repair_design -verbose -slew_margin $::env(MYEIK_ECO_SLEW_MARGIN) -cap_margin $::env(MYEIK_ECO_CAP_MARGIN)
   eco_split_slow_nets $::env(MYEIK_ECO_SPLIT_BUFFER)
   eco_split_wide_nets $::env(MYEIK_ECO_SPLIT_BUFFER) $::env(MYEIK_ECO_WIDE_LOADS) $::env(MYEIK_ECO_WIDE_SLEW) $nets_before
-  repair_timing -setup -verbose
+  repair_timing -setup -setup_margin $::env(MYEIK_ECO_SETUP_MARGIN) -verbose
 } else {
   # Slew limits bind at every corner that sign-off reads. On F6's routed database the slow
   # session's repair left 18 pins over 320 ps at FF alone, the test-enable pins of clock gate
