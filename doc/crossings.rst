@@ -1,4 +1,4 @@
-.. Written by scripts/crossing_table.tcl from the clock_tree.tcl reports of /var/cache/myeik/rel/flow/results/asap7/myeik_ibc/base/6_final.odb.
+.. Written by scripts/crossing_table.tcl from the clock_tree.tcl reports of /var/cache/myeik/rel4/flow/results/asap7/myeik_ibc/base/6_final.odb.
 
 Clock-pair crossings
 ====================
@@ -14,28 +14,28 @@ tree that serves the registers of that clock in func mode, and every pair is syn
 =====  ========  ========  ============  =============  ========  ========  ==============  ========  ========  ==============
 mode   launch    capture   clocks        SS skew        SS setup  SS hold   FF skew         FF setup  FF hold   within targets
 =====  ========  ========  ============  =============  ========  ========  ==============  ========  ========  ==============
-func   clk_core  clk_mem   synchronous   -68.8 to 37.4  6.5       53.1      -54.2 to 27.2   421.8     27.2      yes
-func   clk_core  clk_cmd   synchronous   -59.4 to 0.2   496.0     63.6      -45.2 to -4.8   668.6     31.1      yes
-func   clk_core  clk_ring  asynchronous  -              745.7     no check  -               848.9     no check  yes
-func   clk_mem   clk_core  synchronous   -23.8 to 66.6  113.9     49.1      -13.2 to 54.4   533.2     7.2       yes
+func   clk_core  clk_mem   synchronous   -54.8 to 52.0  22.7      39.9      -42.1 to 40.4   434.2     13.8      yes
+func   clk_core  clk_cmd   synchronous   -47.0 to 11.0  509.9     50.7      -33.3 to 5.3    690.7     19.7      yes
+func   clk_core  clk_ring  asynchronous  -              746.3     no check  -               850.0     no check  yes
+func   clk_mem   clk_core  synchronous   -39.6 to 52.9  105.7     63.4      -27.7 to 41.0   519.2     21.7      yes
 func   clk_mem   clk_cmd   synchronous   none           none      none      none            none      none      no crossing
 func   clk_mem   clk_ring  asynchronous  -              none      none      -               none      none      no crossing
-func   clk_cmd   clk_core  synchronous   -0.1 to 52.7   495.3     51.6      0.9 to 40.4     743.6     4.5       yes
+func   clk_cmd   clk_core  synchronous   -10.6 to 41.3  485.1     63.1      -10.4 to 29.5   733.4     14.1      yes
 func   clk_cmd   clk_mem   synchronous   none           none      none      none            none      none      no crossing
 func   clk_cmd   clk_ring  asynchronous  -              none      none      -               none      none      no crossing
-func   clk_ring  clk_core  asynchronous  -              652.7     no check  -               838.1     no check  yes
+func   clk_ring  clk_core  asynchronous  -              650.1     no check  -               837.0     no check  yes
 func   clk_ring  clk_mem   asynchronous  -              none      none      -               none      none      no crossing
 func   clk_ring  clk_cmd   asynchronous  -              none      none      -               none      none      no crossing
-shift  clk_core  clk_mem   synchronous   -68.8 to 37.4  8766.5    53.1      -54.2 to 27.2   9181.8    27.2      yes
-shift  clk_core  clk_cmd   synchronous   -59.4 to 0.2   9316.0    63.6      -45.2 to -4.8   9488.6    31.1      yes
-shift  clk_core  clk_ring  synchronous   -53.2 to -1.5  9414.6    64.6      -51.4 to -18.3  9512.8    40.1      yes
-shift  clk_mem   clk_core  synchronous   -23.8 to 66.6  8843.9    49.1      -13.2 to 54.4   9263.2    7.2       yes
+shift  clk_core  clk_mem   synchronous   -54.8 to 52.0  8782.7    39.9      -42.1 to 40.4   9194.2    13.8      yes
+shift  clk_core  clk_cmd   synchronous   -47.0 to 11.0  9329.9    50.7      -33.3 to 5.3    9510.7    19.7      yes
+shift  clk_core  clk_ring  synchronous   -55.3 to -1.6  9415.4    63.5      -52.9 to -18.8  9513.8    40.2      yes
+shift  clk_mem   clk_core  synchronous   -39.6 to 52.9  8835.7    63.4      -27.7 to 41.0   9249.2    21.7      yes
 shift  clk_mem   clk_cmd   synchronous   none           none      none      none            none      none      no crossing
 shift  clk_mem   clk_ring  synchronous   none           none      none      none            none      none      no crossing
-shift  clk_cmd   clk_core  synchronous   -0.1 to 52.7   9225.3    51.6      0.9 to 40.4     9473.6    4.5       yes
+shift  clk_cmd   clk_core  synchronous   -10.6 to 41.3  9215.1    63.1      -10.4 to 29.5   9463.4    14.1      yes
 shift  clk_cmd   clk_mem   synchronous   none           none      none      none            none      none      no crossing
 shift  clk_cmd   clk_ring  synchronous   none           none      none      none            none      none      no crossing
-shift  clk_ring  clk_core  synchronous   13.4 to 32.4   9343.1    83.2      20.0 to 40.0    9547.0    13.0      yes
+shift  clk_ring  clk_core  synchronous   16.1 to 32.5   9343.5    81.3      23.4 to 39.3    9548.7    13.4      yes
 shift  clk_ring  clk_mem   synchronous   none           none      none      none            none      none      no crossing
 shift  clk_ring  clk_cmd   synchronous   none           none      none      none            none      none      no crossing
 =====  ========  ========  ============  =============  ========  ========  ==============  ========  ========  ==============
@@ -51,9 +51,9 @@ two chains across the domains and carries nothing while scan_en is 0.
 ====  ========  ========  ===================  =========  =====  ========  ========  ==========================================
 mode  launch    capture   scheme               registers  bound  SS slack  FF slack  worst register at SS
 ====  ========  ========  ===================  =========  =====  ========  ========  ==========================================
-func  clk_core  clk_ring  scan link            1          1000   745.7     848.9     u_core.u_res_in.port_data[101]$_DFF_P_
-func  clk_core  clk_ring  qualified handshake  37         1000   829.6     916.0     u_ring_core.snapshot_bv_count[2]$_DFFE_PP_
-func  clk_core  clk_ring  synchronizer         3          1000   844.1     922.2     u_ring_core.status_request$_SDFFE_PN0P_
-func  clk_ring  clk_core  qualified handshake  168        1000   652.7     838.1     u_ring_node.send_base_y[10]$_DFFE_PP_
-func  clk_ring  clk_core  synchronizer         3          1000   675.8     844.3     u_ring_node.status_ack$_DFF_P_
+func  clk_core  clk_ring  scan link            1          1000   746.3     850.0     u_core.u_res_in.port_data[101]$_DFF_P_
+func  clk_core  clk_ring  qualified handshake  37         1000   828.9     915.7     u_ring_core.snapshot_bv_count[2]$_DFFE_PP_
+func  clk_core  clk_ring  synchronizer         3          1000   852.2     925.9     u_ring_core.status_request$_SDFFE_PN0P_
+func  clk_ring  clk_core  qualified handshake  168        1000   650.1     837.0     u_ring_node.send_base_y[10]$_DFFE_PP_
+func  clk_ring  clk_core  synchronizer         3          1000   675.4     844.4     u_ring_node.status_ack$_DFF_P_
 ====  ========  ========  ===================  =========  =====  ========  ========  ==========================================

@@ -97,7 +97,13 @@ README names, or open where it has not run yet.
        there is -3.9 ps at FF on 5 SRAM write-data inputs, shared with the
        functional mode. Skew is still open: the project's skew script reads
        144.3 ps within clk_core in shift mode at SS (F3: 163 ps), while the
-       ring's branch lands within 56 ps of the core at every crossing
+       ring's branch lands within 56 ps of the core at every crossing. In
+       release run F7 (``runs/r18_release_f7.rst``) shift-mode hold at the
+       ring node is met at every corner; shift mode's only hold miss is
+       -2.4 ps at FF on 2 SRAM write-data inputs, shared with the
+       functional mode, and the skew script reads 146.8 ps within clk_core
+       in shift mode at SS, with the ring's branch within 55.3 ps of the
+       core at every crossing.
    * - R8
      - With supply pins on M6 under M7 signals the SoC could feed them only
        at the block edges, and the macros alone dropped about 4.6% at the

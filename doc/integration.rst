@@ -104,9 +104,9 @@ asynchronous to everything else.
 The insertion that the block adds counts from the pin to the register clock
 pins. The port budgets below do not count from the pin but from the mean
 clock arrival at the block's registers, so the SoC must clock the neighbors'
-port registers at that mean arrival and not at the pin. For release run F6
-at SS, a register clock pin sees clk_core 421.8 ps after the pin at the
-latest (F3: 406.3), and the mean is 325.9 ps (the other corners are under
+port registers at that mean arrival and not at the pin. For release run F7
+at SS, a register clock pin sees clk_core 432.4 ps after the pin at the
+latest (F6: 421.8), and the mean is 325.8 ps (the other corners are under
 Figures of the release run). The Liberty models carry the insertion as the clock tree path
 of ``clk_core`` and ``clk_ring``, so the SoC's tree can be balanced against
 it.
@@ -298,43 +298,45 @@ every M7 strap of the net (264 VDD and 267 VSS points in F3).
 ``make power-sources`` writes them from the floorplan, and they are listed
 in ``signoff/myeik_ibc.toml`` under ``[power]``. The SoC's straps must cross
 the pins at least that often. The block's share of the static drop is 3% of
-the supply on each rail, counted from those points, and F6 takes 1.32% on
-VDD and 2.60% on VSS (F3: 1.70% and 2.59%). Whatever the SoC's grid loses between its bumps and
+the supply on each rail, counted from those points, and F7 takes 1.34% on
+VDD and 2.60% on VSS (F6: 1.32% and 2.60%). Whatever the SoC's grid loses between its bumps and
 the feed points adds to that.
 
 
 Figures of the release run
 --------------------------
 
-The figures marked F6 come from release run F6, ``make signoff`` in a clean
-clone with its ECO stage (``runs/r16_release_f6.rst``: its whole sign-off
-run, the own checks and ``make views`` on its final database); those marked
-F3 come from release run F3 (``make signoff`` in a clean clone) and were not
-read again since.
+The figures marked F7 come from release run F7, ``make signoff`` in a clean
+clone of 35eb854, the layout of release 1.0 (``runs/r18_release_f7.rst``:
+its whole sign-off run, the own checks and ``make views`` on its final
+database); those marked F3 come from release run F3 (``make signoff`` in a
+clean clone) and were not read again since.
 
 ===========================================  =========================================  =========================  ===
 figure                                       value                                      source                     run
 ===========================================  =========================================  =========================  ===
-clk_core insertion, latest register          421.8 ps SS, 323.1 ps FF                   own clock check            F6
-clk_mem and clk_cmd insertion, SS            344.3 and 343.7 ps                         own clock check            F6
-clk_core mean register arrival               325.9 SS, 266.3 TT, 236.3 FF ps            sign-off (clocks)          F6
-clk_ring mean register arrival, SS           197.2 ps                                   sign-off (clocks)          F6
-clk_core clock tree path in the model, max   390.0 ps SS, 302.4 ps FF                   Liberty views              F6
-clk_core clock tree path in the model, min   244.9 ps SS, 175.8 ps FF                   Liberty views              F6
-setup slack, SS                              -79.6 ps                                   sign-off (slack)           F6
+clk_core insertion, latest register          432.4 ps SS, 331.7 ps FF                   own clock check            F7
+clk_mem and clk_cmd insertion, SS            360.9 and 357.0 ps                         own clock check            F7
+clk_core mean register arrival               325.8 SS, 266.2 TT, 236.2 FF ps            sign-off (clocks)          F7
+clk_ring mean register arrival, SS           201.2 ps                                   sign-off (clocks)          F7
+clk_core clock tree path in the model, max   400.4 ps SS, 310.8 ps FF                   Liberty views              F7
+clk_core clock tree path in the model, min   259.2 ps SS, 188.2 ps FF                   Liberty views              F7
+setup slack, SS                              -66.2 ps                                   sign-off (slack)           F7
+hold slack, FF                               -2.4 ps                                    sign-off (slack)           F7
 output setup slack, SS                       +66 ps (``lf_data[84]``)                   sign-off (slack)           F3
 output hold slack, FF                        +20.6 ps (``lf_data[346]``)                sign-off (slack)           F3
 latest input hold constraint, FF model       206.4 ps after the pin (``axi_rid[1]``)    Liberty views              F3
-clock-to-output of ``lf_valid`` at 4 fF      565.6 ps SS, 362.5 ps FF                   Liberty views              F6
-static IR drop, VDD and VSS                  1.32% and 2.60%                            sign-off (ir)              F6
-power, TT                                    95.9 mW                                    sign-off (power)           F6
+clock-to-output of ``lf_valid`` at 4 fF      563.2 ps SS, 360.3 ps FF                   Liberty views              F7
+static IR drop, VDD and VSS                  1.34% and 2.60%                            sign-off (ir)              F7
+power, TT                                    95.9 mW                                    sign-off (power)           F7
 ===========================================  =========================================  =========================  ===
 
 The model's insertion is below the own check's because the model carries no
-derates. F6 is not signed off: it misses setup at SS behind ``lf_ready``,
-hold on two SRAM inputs at FF and data slew on 203 pins, and clk_core misses
-its 350 ps insertion target and its skew targets; clock slew, port skew,
-the divided clocks' crossings and shift-mode hold at the ring node are met.
+derates. F7 is not signed off: it misses setup at SS behind ``lf_ready``
+(-66.2 ps), hold on two SRAM inputs at FF (-2.4 ps) and data slew on 52
+pins of one net at FF, and clk_core misses its 350 ps insertion target and
+its skew targets; clock slew, port skew, the divided clocks' crossings and
+shift-mode hold at the ring node are met.
 
 
 Views

@@ -51,6 +51,12 @@ F6c    26f5da1              ECO repairs     +1        0               met     n/
 F6c    26f5da1              ECO route       n/a       n/a             n/a     n/a       0      n/a         r17
 F6c    26f5da1              GDS, sign-off   -25       -222            +2      0         0      23,583      r17
 F6d    f635cba              ECO repairs     +1        0               met     n/a       n/a    n/a         r17
+F6f    35eb854              ECO repairs     +23       0               met     n/a       n/a    n/a         r18
+F7     35eb854              global route    n/a       n/a             n/a     0         n/a    n/a         r18
+F7     35eb854              detailed route  n/a       n/a             n/a     n/a       0      n/a         r18
+F7     35eb854              ECO repairs     +23       0               met     n/a       n/a    n/a         r18
+F7     35eb854              ECO route       n/a       n/a             n/a     n/a       0      n/a         r18
+F7     35eb854              GDS, sign-off   -66       -999            -2      0         0      23,593      r18
 F6e    1cecf70              ECO route, GDS  -46       -1,223          -8      0         0      n/a         r17
 =====  ===================  ==============  ========  ==============  ======  ========  =====  ==========  ================
 
@@ -101,7 +107,11 @@ later commits that change only the ECO stage and the pending list; its
 detailed route row is the router's own count, and its ECO row the last
 slow-corner session's; its ECO route row is the route of every net run
 again by hand at ``004390f``, and its last row is the whole sign-off run,
-read as F1's (r16). F6a to F6d (r17) are trials of the ECO stage on copies of F6's
+read as F1's (r16). F7 (r18) is ``make signoff NUM_CORES=14`` in a clean clone
+of 35eb854, left alone to its end: release 1.0. Its ECO row is the last
+slow session's estimate, and its last row the whole sign-off run, read
+as F1's. F6f is the ECO's sessions of 35eb854 (the setup margin) on a
+copy of F6's routed database before its ECO, not routed. F6a to F6d (r17) are trials of the ECO stage on copies of F6's
 databases, not runs of ``make signoff``: F6a is a second ECO pass on F6's
 final database, whose incremental route stopped on DRT-1231 (its DRC
 figure is the router's count after iteration 1); F6b (one session, setup

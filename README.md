@@ -8,87 +8,79 @@ result back into its reference window and hands it to the loop filter. The
 block is one flat level, `myeik_ibc`, in ASAP7 at a 1.0 GHz core clock, with
 12 `fakeram_256x64` banks and 2 `fakeregfile_128x64` return buffers.
 
-![Routed layout of release run F6](runs/f6_routed.png)
+![Routed layout of release run F7](runs/f7_routed.png)
 
-The picture is release run F6's final layout, with its ECO stage (banks in
-orange, cells in blue, M7 wires and supply straps in red). **The block is
-not signed off, and release 1.0 has not been made.**
+The picture is release run F7's final layout, the layout of release 1.0
+(banks in orange, cells in blue, M7 wires and supply straps in red).
+**The block is not signed off**: release 1.0 stands with the misses listed
+below.
 
-Release run F6 (`runs/r16_release_f6.rst`) is `make signoff
-NUM_CORES=14` in a clean clone of `d2a0146`, pulled to later commits that
-change only the ECO stage and the pending list (last `004390f`, whose
-route of every net was run again by hand after the first one left 450
-nets without guides). It reproduced F5's stages exactly up to detailed
-routing, and its ECO stage reached GDS with no router violation. Its whole
-`signoff` run (recording `runs/signoff.csv`): **SIGNOFF FAIL myeik_ibc (not
-signed off): 26 passed; failed: slack, electrical**. Clocks passed (clock
-slew and port skew; F5: clock slew 68.4 ps), with routing, drc, lvs, ir, the
+Release run F7 (`runs/r18_release_f7.rst`) is `make signoff
+NUM_CORES=14` in a clean clone of `35eb854`, started with an empty build
+folder and left alone to its end. It reproduced F6's stages up to
+detailed routing, and its ECO stage (every net routed again on kept
+guides, wide changed nets split, setup repaired to a 30 ps margin on
+estimated wires) reached GDS with no router violation. Its whole
+`signoff` run (recording `runs/signoff.csv`): **SIGNOFF OPEN myeik_ibc
+(not signed off): 26 passed; open: slack, electrical**. Clocks passed
+(clock slew 50.7 ps, port skew 48.6 ps), with routing, drc, lvs, ir, the
 testbench on the RTL and both netlists, coverage, mutants, equivalence and
-crossings. Setup missed by 79.6 ps at SS on the loop-filter port registers
-behind `lf_ready`, hold by 9.5 ps at FF on two SRAM inputs, and data slew on
-203 pins: the ECO's route of every net left some nets slower than the
-estimates its sessions judged them by. Both misses are in
-`signoff/pending`. `signoff run --release` on F6's layout failed on the
-same two checks (below).
+crossings. Setup misses by 66.2 ps at SS on 60 loop-filter port registers
+behind `lf_ready`, hold by 2.4 ps at FF on two SRAM write-data inputs, and
+data slew by 12 ps on 52 pins of one net at FF; SS and TT have no slew
+pin over. Both open checks stand in `signoff/pending` with F7's figures.
+`signoff run --release` on F7's layout: see *Release*. The own clock
+check misses its clk_core targets (insertion 432.4 ps, skew 134.3 ps).
 
-Since F6 (`runs/r17_eco_route_guides.rst`): the cause of F6's misses is
-known. The ECO's route of every net after a new global route gave nets
-that the ECO had not changed longer wires (the two `lf_ready` nets with 14
-and 21 loads from 116 and 133 um to 189 and 207 um, 394 ps of slew at
-their far loads), so what its sessions had judged on extracted wires no
-longer held. The ECO now routes every net on kept guides (`26f5da1`):
-only the changed nets get new guides. Trial F6c, that ECO stage on a copy
-of F6's routed database (which a clean `make signoff` of `26f5da1` is
-expected to reproduce, though it is no such run), gave **SIGNOFF OPEN myeik_ibc (not
-signed off): 26 passed; open: slack, electrical**: hold met (+2.1 ps at
-FF), setup -24.8 ps at SS on 22 loop-filter endpoints (F6: -79.6 on 142)
-and data slew over its limit on 163 pins at SS, all on five scan-enable
-nets of 61 to 105 loads that the ECO's repairs buffered (F6: 203). Both
-stand in `signoff/pending` with F6c's figures, and `runs/signoff.csv`
-holds F6c's record.
+The best setup figure so far is trial F6c's (`runs/r17_eco_route_guides.rst`,
+-24.8 ps with hold met, on a copy of F6's database, not a `make signoff`
+run). F7's setup margin made the ECO's repair add buffer stages to
+`lf_ready`'s tree that its placement estimates counted as a gain and
+extraction did not (r18).
 
 ## Targets and results
 
-Figures are release run F6's final layout (F6 below), from its whole
-`signoff` run and from the own checks on its final database, unless another
-run is named (trial F6c, r17, for setup, hold and slew); F5's are in `runs/r15_release_f5.rst`. Runs are listed in
+Figures are release run F7's final layout (F7 below), from its whole
+`signoff` run and from the own checks on its final database
+(`runs/r18_release_f7.rst`); F6's are in `runs/r16_release_f6.rst` and the
+trials F6c to F6f in r17 and r18. Runs are listed in
 [runs/table.rst](runs/table.rst). The design is one flat level, so the flat
 timing of the whole block is the level's own.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| sustained bank workload | 6.0 cycles per 8x8 block | 5.982 | F6 sign-off (`bench`, `goals`) | met |
-| dependent chain | 16 cycles per block | 11.968 | F6 sign-off (`bench`) | met |
-| testbench on the RTL | 12 runs pass | 16 of 16 items | F6 sign-off (`bench`) | met |
-| testbench on the synthesized and final netlists | 12 runs pass from every start | 24 of 24 items pass, the reset tests among them | F6 sign-off (`gatesim`) | met |
-| coverage | 90% lines and branches | 100% of lines and branches | F6 sign-off (`coverage`) | met |
-| mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 19 of 20 control (95%); survivors 6 and 101 equivalent (r09) | F6 sign-off (`mutants`) | met |
-| equivalence, RTL to final netlist | equal | passed | F6 sign-off (`equiv`, `rtl`) | met |
-| crossings, structure | listed schemes, no unlisted finding | passed, 7 of 7 | F6 sign-off (`crossings`) | met |
-| cells | about 68,000 planned (corrected from 50,000), ceiling 100,000 | 82,423 placed cells and 14 macros | F6 sign-off (`placement`) | met |
-| outline | 1.6:1 at 54% starting utilization | die 244.442 x 152.675 um, 54.17% at the floorplan | F6, `scripts/utilization.py` | met |
-| clk_core insertion, SS | 350 ps | 421.8 ps (F5: 429.6, F3: 406) | F6, `scripts/clock_tree.tcl` | missed |
-| clk_mem, clk_cmd insertion, SS | 420 ps | 344.3 and 343.7 ps | F6, `scripts/clock_tree.tcl` | met |
-| skew within a clock | 80 ps | clk_core 124.6 ps at SS and 110.1 at FF, 140.3 in shift mode at SS; clk_mem 62.8, clk_cmd 57.7, clk_ring 35.7 | F6, `scripts/clock_tree.tcl` | clk_core missed |
-| divided clocks at crossings | within 80 ps of the core | at most 68.8 ps (clk_core to clk_mem) | F6, `scripts/clock_tree.tcl` | met |
-| crossing table | every synchronous pair within 80 ps, no negative slack | all within 80 ps; worst setup +6.5 ps (clk_core to clk_mem at SS) | F6, `doc/crossings.rst` | met |
-| setup | no negative slack | -79.6 ps at SS on 142 endpoints, the loop-filter port registers behind `lf_ready` (F5: -209.6); trial F6c: -24.8 ps on 22 | F6 sign-off (`slack`); F6c (r17) | missed |
-| hold and removal | no negative slack | -9.5 ps at FF on 2 SRAM write-data inputs in both modes; shift-mode hold at the ring node met; trial F6c: met, +2.1 ps at FF | F6 sign-off (`slack`); F6c (r17) | missed in F6, met in F6c |
-| port skew | 50 ps at port registers | passed | F6 sign-off (`clocks`) | met |
-| clock slew | 60 ps | passed (F5: 68.4 ps on 10 pins) | F6 sign-off (`clocks`) | met |
-| slew and capacitance | Liberty and SDC limits | data slew over 320 ps on 203 pins at SS, worst 395 ps (F5: 413 pins); trial F6c: 163 pins, worst 404 ps, on 5 scan-enable nets | F6 sign-off (`electrical`); F6c (r17) | missed |
-| global routing | no overflow | 0, 28.34% of capacity (the ECO's route) | F6 (r16) | met |
-| detailed routing | no violation | 0 after five iterations of the ECO's route | F6, and sign-off (`routing`) | met |
-| DRC | no class beyond a stock block's | passed | F6 sign-off (`drc`) | met |
-| LVS | clean | passed | F6 sign-off (`lvs`) | met |
-| static IR drop | 3% per rail, SoC feed points on M7 | worst rail 2.60% | F6 sign-off (`ir`) | met |
-| power | estimate at TT with the workload's activity | 95.9 mW | F6 sign-off (`power`) | figure |
-| grid, placement, macros, parasitics, corners, size | pass | passed | F6 sign-off | met |
-| SLVT share | at most 25% of cells | 7.89% | F6, `scripts/slvt_share.py` | met |
-| scan chains | 16 balanced chains, shift on the final netlist | 16 chains, 21,094 flops; shift passes at 100 MHz on the final netlist | F6, `scripts/scan_shift.py` | met |
-| four-state simulation | no unknown control output after reset | none | F6, `tests/xprop/run.py` | met |
-| routing layers | signals on M1 to M7 | MAX_ROUTING_LAYER = M7 | F6 | met |
-| constraints | sdc, constrained, exceptions | passed | F6 sign-off | met |
+| sustained bank workload | 6.0 cycles per 8x8 block | 5.982 | F7 sign-off (`bench`, `goals`) | met |
+| dependent chain | 16 cycles per block | 11.968 | F7 sign-off (`bench`) | met |
+| testbench on the RTL | 12 runs pass | 16 of 16 items | F7 sign-off (`bench`) | met |
+| testbench on the synthesized and final netlists | 12 runs pass from every start | 24 of 24 items pass, the reset tests among them | F7 sign-off (`gatesim`) | met |
+| coverage | 90% lines and branches | 100% of lines and branches | F7 sign-off (`coverage`) | met |
+| mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 19 of 20 control (95%); survivors 6 and 101 equivalent (r09) | F7 sign-off (`mutants`) | met |
+| equivalence, RTL to final netlist | equal | passed | F7 sign-off (`equiv`, `rtl`) | met |
+| crossings, structure | listed schemes, no unlisted finding | passed, 7 of 7 | F7 sign-off (`crossings`) | met |
+| cells | about 68,000 planned (corrected from 50,000), ceiling 100,000 | 67,640 synthesized; 82,460 placed cells and 14 macros | F7 sign-off (`size`, `placement`) | met |
+| outline | 1.6:1 at 54% starting utilization | die 244.442 x 152.675 um, 54.17% at the floorplan | F7, `scripts/utilization.py` | met |
+| clk_core insertion, SS | 350 ps | 432.4 ps (F6: 421.8, F3: 406) | F7, `scripts/clock_tree.tcl` | missed |
+| clk_mem, clk_cmd insertion, SS | 420 ps | 360.9 and 357.0 ps | F7, `scripts/clock_tree.tcl` | met |
+| skew within a clock | 80 ps | clk_core 134.3 ps at SS and 119.7 at FF, 146.8 in shift mode at SS; clk_mem 64.8, clk_cmd 58.8, clk_ring 35.3 | F7, `scripts/clock_tree.tcl` | clk_core missed |
+| divided clocks at crossings | within 80 ps of the core | at most 55.3 ps | F7, `scripts/clock_tree.tcl` | met |
+| crossing table | every synchronous pair within 80 ps, no negative slack | all within 80 ps; worst setup +22.7 ps (clk_core to clk_mem at SS) | F7, `doc/crossings.rst` | met |
+| setup | no negative slack | -66.2 ps at SS on 60 endpoints, the loop-filter port registers behind `lf_ready` (F6: -79.6; trial F6c: -24.8 on 22) | F7 sign-off (`slack`) | missed |
+| hold and removal | no negative slack | -2.4 ps at FF on 2 SRAM write-data inputs in both modes; met at SS and TT; shift-mode hold at the ring node met (F6: -9.5 ps; trial F6c: met) | F7 sign-off (`slack`) | missed |
+| port skew | 50 ps at port registers | 48.6 ps (clk_core at SS) | F7 sign-off (`clocks`) | met |
+| clock slew | 60 ps | 50.7 ps at TT | F7 sign-off (`clocks`) | met |
+| slew and capacitance | Liberty and SDC limits | data slew over 320 ps on 52 pins at FF, all on one net of 109 loads, worst 332 ps; none at SS or TT (F6: 203 pins at SS; trial F6c: 163) | F7 sign-off (`electrical`) | missed |
+| global routing | no overflow | 0, 28.39% of capacity (the flow's global route; the ECO routes on its guides) | F7 (r18) | met |
+| detailed routing | no violation | 0 after eight iterations of the ECO's route | F7, and sign-off (`routing`) | met |
+| DRC | no class beyond a stock block's | passed | F7 sign-off (`drc`) | met |
+| LVS | clean | passed | F7 sign-off (`lvs`) | met |
+| static IR drop | 3% per rail, SoC feed points on M7 | VDD 1.34%, VSS 2.60% | F7 sign-off (`ir`) | met |
+| power | estimate at TT with the workload's activity | 95.9 mW | F7 sign-off (`power`) | figure |
+| grid, placement, macros, parasitics, corners, size | pass | passed | F7 sign-off | met |
+| SLVT share | at most 25% of cells | 7.91% | F7, `scripts/slvt_share.py` | met |
+| scan chains | 16 balanced chains, shift on the final netlist | 16 chains, 21,094 flops; shift passes at 100 MHz on the final netlist | F7, `scripts/scan_shift.py` | met |
+| four-state simulation | no unknown control output after reset | none | F7, `tests/xprop/run.py` | met |
+| routing layers | signals on M1 to M7 | MAX_ROUTING_LAYER = M7 | F7 | met |
+| constraints | sdc, constrained, exceptions | passed | F7 sign-off | met |
 
 The planned size was corrected to the trial synthesis. The statement of work
 estimated about 50,000 cells, and with `OUTSTANDING` at 16, the low end of
@@ -138,7 +130,9 @@ estimate, and it stays well under the ceiling of 100,000 cells.
   is over 55 ps; each hold session repairs its own corner's slew before
   hold, and the first slow session splits changed nets of 48 loads or
   more whose estimated slew is 140 ps or more (the scan-enable nets that
-  read about twice their estimate once routed, r17). Its detailed route routes every net again on kept guides
+  read about twice their estimate once routed, r17). The slow sessions repair setup to +30 ps on
+  their estimate (`MYEIK_ECO_SETUP_MARGIN`); in F7 that margin added buffer
+  stages on `lf_ready`'s tree which extraction did not bear out (r18). Its detailed route routes every net again on kept guides
   (`MYEIK_ECO_ROUTE_MODES = guides all`): the changed nets get new guides
   from the incremental global route, every other net keeps the flow's
   own, and nets that the incremental global route leaves without a guide
@@ -202,30 +196,33 @@ clocks' crossings pass (see the table).
 
 F6 added the ECO stage's layout: SRAM clock pins on slow leaves buffered
 (clock slew and port skew now pass), and the ECO's route of every net
-after a full global route (no router violation, drc and lvs pass). Trial
-F6c (r17) routed the same ECO on kept guides with no router violation:
-hold met, setup and slew misses smaller, drc and lvs pass.
+(no router violation, drc and lvs pass). Release run F7 (r18) routes the
+ECO on kept guides and splits wide changed nets: no slew pin over at SS
+or TT, clocks, drc and lvs pass.
 
-Open, each with its figure and cause in `signoff/pending` (F6c) or as a
+Open, each with its figure and cause in `signoff/pending` (F7) or as a
 miss of an own check:
 
-- Setup and slew (F6c, r17): setup misses by 24.8 ps at SS on 22
-  loop-filter port registers behind `lf_ready` (F6: 79.6 ps on 142), and
-  data slew is over its limit on 163 pins at SS, all on five scan-enable
-  nets of 61 to 105 loads that buffers of the ECO's `repair_design` drive
-  (F6: 203 pins). Hold is met in F6c (F6: -9.5 ps at FF). Four kinds of
-  ECO route have been tried: every net after a new global route (F6; it
-  lengthened untouched nets), the incremental route (F5, F5b, F6a; each
-  stopped on DRT-1231), every net on kept guides (F6c), and every net on
-  guides from a full global route for the ECO's nets (route mode
-  `guides-global`, trial F6e), which came out worse: setup -46.1 ps, hold
-  -7.9 ps, 140 slew pins (own sessions on its final SPEF). Not yet routed: the split of changed
-  nets of 48 loads or more whose estimate is 140 ps or more, which the
-  first slow session now makes (13 nets, 26 buffers in the sessions of
-  trial F6d, r17). F6c to F6e are trials on copies of F6's database, not
-  `make signoff` runs.
-- The clock tree misses its clk_core targets: insertion 421.8 ps (350) and
-  skew 124.6 ps at SS, 140.3 ps in shift mode (80). Three kinds of attempt
+- Setup (F7, r18): -66.2 ps at SS on 60 loop-filter port registers behind
+  `lf_ready` (F6: -79.6 ps on 142; best, trial F6c: -24.8 ps on 22). The
+  ECO's sessions judge changed nets on placement estimates, and the long
+  nets of `lf_ready`'s buffer tree read slower once routed; F7's 30 ps
+  setup margin made the repair add buffer stages there that extraction
+  did not bear out. Three kinds of ECO have not closed it: a route after a
+  new global route (F6), a route on kept guides (F6c), and that with the
+  wide-net split and the setup margin (F7); a fourth kind of route, on
+  guides from a full global route (F6e), was worse. What limits it is the
+  distance from the `lf_ready` pin to 384 port registers within the
+  port's 450 ps budget, and estimates that are too short for those nets.
+- Hold (F7): -2.4 ps at FF on two SRAM write-data inputs of bank 5, which
+  the fast session left at +15 ps on estimates (F6: -9.5 ps; F6c: met).
+- Slew (F7): 52 pins at FF over 320 ps by up to 12 ps, all on one net of
+  109 loads driven by a placement buffer, which the ECO's FF session read
+  within its limit; none at SS or TT (F6c: 163 pins at SS on five
+  scan-enable nets, which the wide-net split now mends).
+- The clock tree misses its clk_core targets: insertion 432.4 ps (350) and
+  skew 134.3 ps at SS, 146.8 ps in shift mode (80) in F7 (F6: 421.8, 124.6
+  and 140.3). Three kinds of attempt
   have not closed them: the stock tree (F1 to F3), the tree structures of
   r11 (clone clusters, clone cells, trunk lengths and cells, branch taps;
   best 375 ps and 70 ps of spread on placement estimates) and the
@@ -239,7 +236,7 @@ miss of an own check:
   kept guides instead, which costs a full detailed route (about 70 to 90
   min).
 - The incremental global route writes no guide into the database for the
-  nets that the repair sessions made (450 on F6's database, 227 on F6a's),
+  nets that the repair sessions made (450 on F6's database, 227 on F6a's, 453 on F7's),
   so the ECO's route gives them boxes over their pins on M1 to M4, which
   keep long ones off M5 to M7. Guides from a full global route for the
   ECO's nets (F6e) did not do better.
@@ -248,19 +245,32 @@ miss of an own check:
 
 ## Release
 
-Release 1.0 is not made: F6, the `make signoff` from a clean checkout that
-reached GDS with the ECO stage, failed slack and electrical (above), and
-trial F6c, which routes the same ECO on kept guides, still leaves setup
-and slew open (r17). No `make signoff` of the current flow has been run.
-`signoff run signoff/myeik_ibc.toml --release -j 6` on F6's layout, in a
-second clean clone of `004390f` whose record check read the figures that
-F6's run wrote: **SIGNOFF FAIL myeik_ibc (not signed off): 27 passed;
-failed: slack, electrical** (r16). The misses that stood in F6 are setup
--79.6 ps, hold -9.5 ps, data slew on 203 pins, and the own clock tree's clk_core insertion 421.8 ps and skew 124.6 ps. The views that `make views` writes (GDS, LEF
-abstract, Liberty at SS and FF, netlist, SPEF, SDC of both modes) have been
-written and checked on F3's final database (`doc/integration.rst`), F5's
-(r15) and F6's (r16, `VIEWS PASS`); the crossing table (`doc/crossings.rst`)
-is F6's.
+Release 1.0 is commit `35eb854` (tag `v1.0`), with the layout of release
+run F7 (`runs/r18_release_f7.rst`), `make signoff NUM_CORES=14` in a clean
+clone of that commit. It is **not signed off**: `make signoff` ended with
+SIGNOFF OPEN (26 passed; open: slack, electrical) and exit 1 for the own
+clock check. The misses that stand, with their figures:
+
+- setup -66.2 ps at SS on 60 loop-filter port registers behind `lf_ready`;
+- hold -2.4 ps at FF on two SRAM write-data inputs, both modes;
+- data slew over 320 ps on 52 pins of one net at FF (worst 332 ps);
+- clk_core insertion 432.4 ps (350) and skew 134.3 ps at SS, 119.7 at FF,
+  146.8 in shift mode (80), from the own clock check.
+
+`signoff run signoff/myeik_ibc.toml --release -j 6` on F7's layout, in a
+second clean clone of `858b4b0` (F7's figures in `runs/signoff.csv` and
+its rows in `signoff/pending`), started beside F7's own checks: its result is in `runs/r18_release_f7.rst` once it ends.
+
+`make views` in F7's run wrote and read back every hand-off view (GDS, LEF
+abstract, Liberty at SS and FF each in a session of its own, netlist, SPEF
+at each corner, SDC of both modes; `VIEWS PASS`), described in
+`doc/integration.rst`; the crossing table (`doc/crossings.rst`) is F7's.
+`doc/` holds the plan and specification with its floorplan and clocking
+(`doc/spec.rst`), the interface (`doc/interface.rst`), the integration
+notes (`doc/integration.rst`) and the review table
+(`doc/design_review.rst`). The figures in this README are F7's unless
+another run is named; commits after `858b4b0` change only records and
+documents.
 
 ## Building and testing
 
