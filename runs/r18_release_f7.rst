@@ -149,11 +149,17 @@ The release run
    ``signoff run signoff/myeik_ibc.toml --release -j 6 --out
    build/signoff-release`` on F7's layout, in a second clean clone of
    858b4b0 (F7's figures in ``runs/signoff.csv`` and its rows in
-   ``signoff/pending``), beside F7's own checks and views:
+   ``signoff/pending``), beside F7's own checks and views, took 60 min
+   and ended with exit 1:
 
    .. code-block:: text
 
-      (running when this record was written)
+      SIGNOFF FAIL myeik_ibc (not signed off): 27 passed; failed: slack, electrical;
+      not applicable: frozen, antenna, rebuilt, levels, faults
+
+   with the same items failing as in F7's own run (``--release`` admits
+   no open row) and record passing (17 of 17 items within the bar of
+   F7's recorded figures).
 
 Own checks on F7's final layout
 -------------------------------

@@ -259,7 +259,9 @@ clock check. The misses that stand, with their figures:
 
 `signoff run signoff/myeik_ibc.toml --release -j 6` on F7's layout, in a
 second clean clone of `858b4b0` (F7's figures in `runs/signoff.csv` and
-its rows in `signoff/pending`), started beside F7's own checks: its result is in `runs/r18_release_f7.rst` once it ends.
+its rows in `signoff/pending`): **SIGNOFF FAIL myeik_ibc (not signed off):
+27 passed; failed: slack, electrical**, the same items as in F7's own run,
+with record passing against F7's figures (r18).
 
 `make views` in F7's run wrote and read back every hand-off view (GDS, LEF
 abstract, Liberty at SS and FF each in a session of its own, netlist, SPEF
