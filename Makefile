@@ -81,7 +81,7 @@ $(SCAN_GATE): $(GRT_HOLD) flow/scripts/scan_out_gate.tcl
 # mode, then legalization and rerouting of what changed. It writes 5_route.odb in place and keeps
 # the router's own result as 5_route_pre_eco.odb.
 ECO = $(RESULTS)/5_4_eco.done
-ECO_SCRIPTS = $(addprefix flow/scripts/,eco_extract.tcl eco_repair.tcl eco_route.tcl)
+ECO_SCRIPTS = $(addprefix flow/scripts/,eco_extract.tcl eco_repair.tcl eco_route.tcl eco_vt.tcl)
 FUNC_SDC = flow/myeik_ibc.sdc
 # Nets whose pins lost their access point in a failed detailed route of the ECO, for the next attempt
 ECO_BLOCKED = $(RESULTS)/5_4_eco_blocked.txt
@@ -100,6 +100,12 @@ MYEIK_ECO_ROUTE_MODES ?= guides all
 route: grt
 	$(ORFS) route
 	$(MAKE) $(ECO)
+
+# Last step of the ECO: threshold-voltage swaps on the routed database, which need no routing
+# (eco_vt.tcl). The slow sessions record each cell's setup slack for the hold sessions.
+VT_SLACK = $(abspath $(RESULTS))/5_5_vt_setup
+VT_STEP = RUN_SCRIPT=flow/scripts/eco_vt.tcl VT_SPEF=$(abspath $(RESULTS))/5_5_vt.spef VT_OUTPUT=5_5_vt.odb \
+	VT_SLACK_FILES="$(VT_SLACK)_func.txt $(VT_SLACK)_shift.txt"
 
 define eco_step
 	rm -f $(ECO).ok
@@ -130,6 +136,14 @@ $(ECO): $(LOGS)/5_3_fillcell.log $(ECO_SCRIPTS)
 	  test -f $(ECO).ok && break; \
 	  test ! -f $(ECO_BLOCKED).new || mv $(ECO_BLOCKED).new $(ECO_BLOCKED); \
 	done; test -f $(ECO).ok
+	$(call eco_step,RUN_SCRIPT=flow/scripts/eco_extract.tcl ECO_STEM=5_5_vt ECO_SOURCE=5_route.odb RUN_LOG_NAME_STEM=5_5_vt_extract)
+	$(call eco_step,$(VT_STEP) CORNERS=slow ECO_SDC=$(FUNC_SDC) VT_ACTION=setup VT_INPUT=5_route.odb VT_SLACK_FILE=$(VT_SLACK)_func.txt RUN_LOG_NAME_STEM=5_5_vt_slow)
+	$(call eco_step,$(VT_STEP) CORNERS=slow ECO_SDC=$(SHIFT_SDC) VT_ACTION=setup VT_INPUT=5_5_vt.odb VT_SLACK_FILE=$(VT_SLACK)_shift.txt RUN_LOG_NAME_STEM=5_5_vt_slow_shift)
+	$(call eco_step,$(VT_STEP) CORNERS=fast ECO_SDC=$(FUNC_SDC) VT_ACTION=hold VT_INPUT=5_5_vt.odb RUN_LOG_NAME_STEM=5_5_vt_fast)
+	$(call eco_step,$(VT_STEP) CORNERS=fast ECO_SDC=$(SHIFT_SDC) VT_ACTION=hold VT_INPUT=5_5_vt.odb RUN_LOG_NAME_STEM=5_5_vt_fast_shift)
+	$(call eco_step,$(VT_STEP) CORNERS=typ ECO_SDC=$(FUNC_SDC) VT_ACTION=hold VT_INPUT=5_5_vt.odb RUN_LOG_NAME_STEM=5_5_vt_typ)
+	$(call eco_step,$(VT_STEP) CORNERS=typ ECO_SDC=$(SHIFT_SDC) VT_ACTION=hold VT_INPUT=5_5_vt.odb RUN_LOG_NAME_STEM=5_5_vt_typ_shift)
+	cp $(RESULTS)/5_5_vt.odb $(RESULTS)/5_route.odb
 	mv $@.ok $@ && touch $@
 
 final: route

@@ -143,10 +143,34 @@ export MYEIK_ECO_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L
 # 398 ps extracted, against the limit of 320 (runs/r17).
 export MYEIK_ECO_WIDE_LOADS = 48
 export MYEIK_ECO_WIDE_SLEW = 140
-# Setup slack (ps) that the slow sessions repair to on their estimate: on trial F6c the changed
-# nets of lf_ready's buffer tree read +1.4 ps estimated and -24.8 ps on sign-off's SS SPEF once
-# routed (runs/r17), so the estimate needs about 25 ps over zero.
-export MYEIK_ECO_SETUP_MARGIN = 30
+# Nets of MYEIK_ECO_WIDE_LOADS loads or more with a load at this slew (ps) or more are split in the
+# hold sessions too, changed or not: on F7 one such net read 273 ps at FF before the ECO's route and
+# 332 ps after it (runs/r18), so 80% of the limit.
+export MYEIK_ECO_NEAR_SLEW = 256
+# Setup slack (ps) that the slow sessions repair to on their estimate. A margin of 30 ps (F7,
+# runs/r18) made the repair add buffer stages to lf_ready's tree that counted as a gain on the
+# estimate and cost 42 ps once routed and extracted (F7 -66.2 ps, against F6c's -24.8 ps without
+# a margin), so the sessions repair to zero and the port registers' clock takes the rest.
+export MYEIK_ECO_SETUP_MARGIN = 0
+# Port registers whose input paths miss setup get a later clock in the first slow session
+# (eco_port_register_skew in eco_repair.tcl): endpoints under MYEIK_ECO_SKEW_SLACK ps whose
+# register keeps MYEIK_ECO_SKEW_KEEP ps on its own outputs go behind one buffer per leaf net, the
+# slowest of MYEIK_ECO_SKEW_BUFFERS that keeps them at most MYEIK_ECO_SKEW_TARGET ps past the
+# mean arrival (sign-off's bar: 50 ps) with a clock slew of MYEIK_ECO_SKEW_SLEW ps at most at SS
+# (sign-off's bar: 60 ps at TT).
+export MYEIK_ECO_SKEW_BUFFERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_SL
+export MYEIK_ECO_SKEW_SLACK = 0
+export MYEIK_ECO_SKEW_KEEP = 100
+export MYEIK_ECO_SKEW_TARGET = 40
+export MYEIK_ECO_SKEW_SLEW = 50
+# Threshold-voltage swaps after the ECO's route (eco_vt.tcl): cells on paths under
+# MYEIK_VT_SETUP_MARGIN ps of setup slack at SS go one step faster, in up to MYEIK_VT_ROUNDS rounds;
+# paths under MYEIK_VT_HOLD_MARGIN ps of hold slack at FF and TT take cells one step slower that keep
+# MYEIK_VT_HOLD_KEEP ps of setup slack.
+export MYEIK_VT_SETUP_MARGIN = 5
+export MYEIK_VT_ROUNDS = 4
+export MYEIK_VT_HOLD_KEEP = 25
+export MYEIK_VT_HOLD_MARGIN = 2
 # The ECO's detailed route routes every net (MYEIK_ECO_ROUTE_MODES in the Makefile) with as many
 # threads as F5's route stage, which peaked at 34.9 GB with fourteen; nothing else may run beside it.
 export MYEIK_ECO_THREADS = 14

@@ -203,6 +203,41 @@ proc eco_split_wide_nets {buffer_cell min_loads min_slew nets_before} {
   puts "eco: $total buffers split wide changed nets ($buffer_cell)"
 }
 
+# Wide nets near the slew limit at the hold corners (MYEIK_ECO_NEAR_SLEW)
+# The ECO's route lays every net again, and wires of nets that it did not change can come out
+# longer: on F7's layout net11083 (109 loads, a placement buffer) read 273 ps at FF on the routed
+# database before the ECO and 332 ps on the final one, against the limit of 320 ps, while no
+# session had found it over (repair_design reports such extracted nets as repaired and adds
+# nothing). A net of at least MYEIK_ECO_WIDE_LOADS loads with a load at MYEIK_ECO_NEAR_SLEW ps or
+# more is split in halves once.
+proc eco_split_near_wide_nets {buffer_cell min_loads near_slew} {
+  with_output_to_variable text {
+    report_check_types -max_slew -max_count 1000000 -digits 1
+  }
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\((VIOLATED|MET)\)} $line -> name slew]} {
+      continue
+    }
+    if {$slew < $near_slew} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [dict exists $nets [get_full_name $net]]} {
+      continue
+    }
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] >= $min_loads} {
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  set count [eco_split_nets $nets $buffer_cell]
+  puts "eco: [dict size $nets] nets of $min_loads loads or more with a load at $near_slew ps or more split with $count buffers ($buffer_cell)"
+}
+
 # Clock pins over the slew bar at the typical corner (ECO_CLOCK_SLEW)
 # An SRAM's clock pin loads its leaf net with 25 fF, as much as forty register clock pins. On F5's
 # layout leaf net clknet_leaf_103 of clk_core drove the clock pin of bank 5 at the far end of its
@@ -255,6 +290,100 @@ proc eco_macro_clock_buffers {limit buffer_cell} {
     (changed nets estimated from placement, the others extracted)"
 }
 
+# Port registers clocked early for their input paths (MYEIK_ECO_SKEW_*)
+# Input port budgets count from the mean clock arrival at the registers, and sign-off holds each
+# port register within 50 ps of it. On F7's final layout the loop-filter port registers behind
+# lf_ready missed setup by up to 66 ps at SS, sat from 6 ps before to a few ps after the mean
+# (lf_data[130]: 320 ps midway between early and late, the mean 326 ps), and had 239 ps of setup
+# slack on their output paths. A register whose input path from a port misses
+# MYEIK_ECO_SKEW_SLACK, whose own outputs keep MYEIK_ECO_SKEW_KEEP of setup slack, and whose clock
+# arrives at least 10 ps before MYEIK_ECO_SKEW_TARGET past the mean gets a later clock: the
+# qualifying registers of each leaf net move behind one buffer at their centre, the slowest of
+# MYEIK_ECO_SKEW_BUFFERS that keeps each of them at most MYEIK_ECO_SKEW_TARGET past the mean and
+# their clock slew at MYEIK_ECO_SKEW_SLEW at most (here, at SS). In a probe of F7's layout one
+# BUFx3 RVT buffer gave 13 registers 40 ps and 2 registers 21 ps. The hold sessions that follow
+# see the later clock.
+proc eco_pin_mid_arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc eco_port_register_skew {clock buffer_cells min_slack keep target max_slew} {
+  set mean [mean_clock_arrival $clock]
+  set paths [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $min_slack]
+  # Path ends last only until the next timing query, so their endpoints are read first.
+  set ends {}
+  foreach path $paths {
+    set end [get_property $path endpoint]
+    set clk [get_property $path endpoint_clock_pin]
+    set end_clock [get_property $path endpoint_clock]
+    if {$end_clock ne ""} {
+      set end_clock [get_full_name $end_clock]
+    }
+    lappend ends [list $end $clk $end_clock]
+  }
+  set groups [dict create]
+  set seen 0
+  set taken 0
+  foreach item $ends {
+    lassign $item end clk end_clock
+    if {[$end is_top_level_port]} {
+      continue
+    }
+    incr seen
+    if {$clk eq "" || $end_clock ne $clock} {
+      continue
+    }
+    set inst [get_cells -of_objects $end]
+    set worst_out 1e9
+    foreach out [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+      set worst_out [expr {min($worst_out, [get_property $out slack_max])}]
+    }
+    set mid [eco_pin_mid_arrival $clk]
+    if {$worst_out < $keep || $mid > $mean + $target - 10.0} {
+      continue
+    }
+    incr taken
+    dict lappend groups [get_full_name [get_nets -of_objects $clk]] [get_full_name $clk]
+  }
+  puts [format "eco: %d port register endpoints under %.1f ps of setup slack, %d taken (mean arrival of %s %.1f ps)" \
+    $seen $min_slack $taken $clock $mean]
+  set count 0
+  dict for {name pins} $groups {
+    set pins [get_pins [lsort -unique $pins]]
+    set before [tcl::mathfunc::max {*}[lmap pin $pins {eco_pin_mid_arrival $pin}]]
+    lassign [eco_centre $pins] x y
+    incr count
+    set made [insert_buffer -buffer_cell [lindex $buffer_cells 0] -net [get_nets $name] -load_pins $pins \
+      -location [list $x $y] -buffer_name eco_skew_$count -net_name eco_skew_net_$count]
+    # insert_buffer may add a number to the names that it is given.
+    set buffer [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]]]
+    puts "eco: insert_buffer gave '$made', driver $buffer"
+    # insert_buffer estimates the nets that it changes; the cell is the slowest that fits.
+    set chosen ""
+    foreach cell $buffer_cells {
+      replace_cell [get_cells $buffer] [get_lib_cells */$cell]
+      set late [tcl::mathfunc::max {*}[lmap pin $pins {eco_pin_mid_arrival $pin}]]
+      set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]]
+      if {$late <= $mean + $target && $slew <= $max_slew} {
+        set chosen $cell
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      puts [format "eco: %d registers of %s kept %s (%.1f ps, %.1f ps of slew), since no buffer keeps them within %.1f ps of the mean" \
+        [llength $pins] $name $cell [expr {$late - $mean}] $slew $target]
+    } else {
+      puts [format "eco: %d registers of %s now clocked through %s (%s), latest %.1f ps past the mean (%.1f before), clock slew %.1f ps" \
+        [llength $pins] $name $buffer $chosen [expr {$late - $mean}] [expr {$before - $mean}] $slew]
+    }
+  }
+  puts "eco: $count clock buffers put ahead of port registers"
+  return $count
+}
+
 # Slew, load and setup at the slow corner, hold at the others.
 # Each hold session sees only its own corner, so its buffers can break setup at SS: on F5b the
 # fast and typical sessions took the loop-filter port registers from +1.7 ps to -30.1 ps at SS.
@@ -271,6 +400,12 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
   }
   repair_timing -setup -setup_margin $::env(MYEIK_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 } elseif {$corner eq "slow"} {
+  if {[string match *myeik_ibc.sdc $sdc] && ![info exists ::env(ECO_FINAL_SETUP)]} {
+    if {[eco_port_register_skew clk_core $::env(MYEIK_ECO_SKEW_BUFFERS) $::env(MYEIK_ECO_SKEW_SLACK) \
+          $::env(MYEIK_ECO_SKEW_KEEP) $::env(MYEIK_ECO_SKEW_TARGET) $::env(MYEIK_ECO_SKEW_SLEW)]} {
+      eco_report $session "after the port registers' clock buffers"
+    }
+  }
   repair_design -verbose -slew_margin $::env(MYEIK_ECO_SLEW_MARGIN) -cap_margin $::env(MYEIK_ECO_CAP_MARGIN)
   eco_split_slow_nets $::env(MYEIK_ECO_SPLIT_BUFFER)
   eco_split_wide_nets $::env(MYEIK_ECO_SPLIT_BUFFER) $::env(MYEIK_ECO_WIDE_LOADS) $::env(MYEIK_ECO_WIDE_SLEW) $nets_before
@@ -278,11 +413,13 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
 } else {
   # Slew limits bind at every corner that sign-off reads. On F6's routed database the slow
   # session's repair left 18 pins over 320 ps at FF alone, the test-enable pins of clock gate
-  # clones at 321 to 331 ps, so each hold session repairs its own corner's slew first.
-  if {[sta::max_slew_violation_count] > 0} {
-    repair_design -verbose -slew_margin $::env(MYEIK_ECO_SLEW_MARGIN) -cap_margin $::env(MYEIK_ECO_CAP_MARGIN)
-    eco_split_slow_nets $::env(MYEIK_ECO_SPLIT_BUFFER)
-  }
+  # clones at 321 to 331 ps, so each hold session repairs its own corner's slew first, with the
+  # same margin as the slow session: on F7's final layout 52 pins of one net read 321 to 332 ps
+  # at FF, a net that no session changed and whose FF session, repairing only where a pin was
+  # over the limit itself, had found none.
+  repair_design -verbose -slew_margin $::env(MYEIK_ECO_SLEW_MARGIN) -cap_margin $::env(MYEIK_ECO_CAP_MARGIN)
+  eco_split_slow_nets $::env(MYEIK_ECO_SPLIT_BUFFER)
+  eco_split_near_wide_nets $::env(MYEIK_ECO_SPLIT_BUFFER) $::env(MYEIK_ECO_WIDE_LOADS) $::env(MYEIK_ECO_NEAR_SLEW)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
 

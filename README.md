@@ -127,12 +127,23 @@ estimate, and it stays well under the ceiling of 100,000 cells.
   write the list from a floorplan built in a clean folder.
 - The ECO stage begins with a session at TT that gives each SRAM clock pin
   (25 fF) a buffer of its own where a register clock pin on its leaf net
-  is over 55 ps; each hold session repairs its own corner's slew before
-  hold, and the first slow session splits changed nets of 48 loads or
+  is over 55 ps. The first slow session then gives port registers whose
+  input paths miss setup a later clock (one buffer per leaf net, each
+  register at most 40 ps past the mean arrival at which the port budgets
+  count; r19), and splits changed nets of 48 loads or
   more whose estimated slew is 140 ps or more (the scan-enable nets that
-  read about twice their estimate once routed, r17). The slow sessions repair setup to +30 ps on
-  their estimate (`MYEIK_ECO_SETUP_MARGIN`); in F7 that margin added buffer
-  stages on `lf_ready`'s tree which extraction did not bear out (r18). Its detailed route routes every net again on kept guides
+  read about twice their estimate once routed, r17). Each hold session
+  repairs its own corner's slew before hold and splits every net of 48
+  loads or more with a load at 80% of the limit (F7's one slew miss,
+  r19). The slow sessions repair setup to zero on their estimate
+  (`MYEIK_ECO_SETUP_MARGIN`); F7's margin of 30 ps added buffer
+  stages on `lf_ready`'s tree which extraction did not bear out (r18).
+  After its route the stage swaps threshold voltages on the extracted
+  routed database, which needs no routing since ASAP7's RVT, LVT and SLVT
+  cells share outline and pins (`flow/scripts/eco_vt.tcl`): cells on
+  paths under +5 ps of setup at SS one step faster, cells on paths under
+  +2 ps of hold at FF and TT one step slower where 25 ps of setup slack
+  is left (r19). Its detailed route routes every net again on kept guides
   (`MYEIK_ECO_ROUTE_MODES = guides all`): the changed nets get new guides
   from the incremental global route, every other net keeps the flow's
   own, and nets that the incremental global route leaves without a guide
