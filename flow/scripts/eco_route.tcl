@@ -384,6 +384,9 @@ if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAI
   }
   error "eco_route: detailed routing stopped: $message"
 }
+# The router's result is kept before it is judged, so that a failed judgement can be read. (Up
+# to trial F7a the judgement came first, and F7a's route, left with one violation, was lost.)
+write_db $::env(RESULTS_DIR)/${eco_stem}_routed.odb
 if {![file exists $drc_report]} {
   error "eco_route: the router wrote no report ($drc_report)"
 }
@@ -394,8 +397,6 @@ puts "eco: $violations router violations after detailed routing"
 if {$violations > 0} {
   error "eco_route: detailed routing left $violations violations ($drc_report)"
 }
-# The router's result is kept before it is judged, so that a failed judgement can be read.
-write_db $::env(RESULTS_DIR)/${eco_stem}_routed.odb
 check_antennas -report_file $::env(REPORTS_DIR)/${eco_stem}_antennas.log
 if {![design_is_routed -verbose]} {
   error "eco_route: the design has unrouted nets"
