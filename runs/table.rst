@@ -58,6 +58,9 @@ F7     35eb854              ECO repairs     +23       0               met     n/
 F7     35eb854              ECO route       n/a       n/a             n/a     n/a       0      n/a         r18
 F7     35eb854              GDS, sign-off   -66       -999            -2      0         0      23,593      r18
 F6e    1cecf70              ECO route, GDS  -46       -1,223          -8      0         0      n/a         r17
+F7a    b64ffa4              ECO repairs     +2        0               met     n/a       n/a    n/a         r19
+F7a    b64ffa4              ECO route       n/a       n/a             n/a     n/a       1      n/a         r19
+F7v    b64ffa4              GDS, sign-off   -55       -464            +0.5    0         0      23,593      r19
 =====  ===================  ==============  ========  ==============  ======  ========  =====  ==========  ================
 
 S2 and P2 ran on a work tree between 9df4315 and bf62331, with the clock
@@ -122,4 +125,10 @@ of ``f635cba`` (the wide-net split) on another copy of that database, not
 routed. F6e is F6c's repaired database routed on guides from a full
 global route (``1cecf70``) and taken to GDS; its slacks are our own
 sessions' on the SPEF of ORFS's ``finish``, one corner each, not a
-``signoff`` run. Bench runs that decided something are in r02 (throughput) and r03 (mutants).
+``signoff`` run. F7a and F7v (r19) are trials of ``b64ffa4``'s ECO stage
+on copies of F7's build, not runs of ``make signoff``: F7a is the whole
+stage on F7's routed database before its ECO, whose detailed route ended
+with one violation after its last iteration (its ECO row is the last slow
+session's estimate); F7v is the stage's last step, the threshold-voltage
+swaps, alone on F7's final layout, taken to GDS by ORFS's ``do-finish``
+and ``do-gds`` with the whole ``signoff`` run on it, read as F1's. Bench runs that decided something are in r02 (throughput) and r03 (mutants).

@@ -38,6 +38,20 @@ run). F7's setup margin made the ECO's repair add buffer stages to
 `lf_ready`'s tree that its placement estimates counted as a gain and
 extraction did not (r18).
 
+Since release 1.0 the ECO stage (`b64ffa4`, `runs/r19_eco_skew_vt.rst`)
+gives port registers whose input paths miss setup a later clock, splits
+wide nets near the slew limit at the hold corners, repairs setup to zero
+again, and ends with threshold-voltage swaps on the routed database. Two
+trials on copies of F7's build, neither a `make signoff` run: F7v, the
+swap step alone on F7's layout with the whole `signoff` run, met hold at
+every corner and mode (worst +0.5 ps at FF) and took setup to -55.1 ps
+on 41 endpoints, with the same 52 slew pins at FF (SIGNOFF OPEN, 27
+passed; open: slack, electrical); F7a, the whole changed stage on F7's
+routed database before its ECO, met setup (+1.8 ps) and hold on its
+sessions' estimates, but its detailed route ended with one M2 spacing
+violation after its last iteration, so it has no layout. No `make
+signoff` of `b64ffa4` or later has been run: the figures below are F7's.
+
 ## Targets and results
 
 Figures are release run F7's final layout (F7 below), from its whole
@@ -64,8 +78,8 @@ timing of the whole block is the level's own.
 | skew within a clock | 80 ps | clk_core 134.3 ps at SS and 119.7 at FF, 146.8 in shift mode at SS; clk_mem 64.8, clk_cmd 58.8, clk_ring 35.3 | F7, `scripts/clock_tree.tcl` | clk_core missed |
 | divided clocks at crossings | within 80 ps of the core | at most 55.3 ps | F7, `scripts/clock_tree.tcl` | met |
 | crossing table | every synchronous pair within 80 ps, no negative slack | all within 80 ps; worst setup +22.7 ps (clk_core to clk_mem at SS) | F7, `doc/crossings.rst` | met |
-| setup | no negative slack | -66.2 ps at SS on 60 endpoints, the loop-filter port registers behind `lf_ready` (F6: -79.6; trial F6c: -24.8 on 22) | F7 sign-off (`slack`) | missed |
-| hold and removal | no negative slack | -2.4 ps at FF on 2 SRAM write-data inputs in both modes; met at SS and TT; shift-mode hold at the ring node met (F6: -9.5 ps; trial F6c: met) | F7 sign-off (`slack`) | missed |
+| setup | no negative slack | -66.2 ps at SS on 60 endpoints, the loop-filter port registers behind `lf_ready` (F6: -79.6; trial F6c: -24.8 on 22; trial F7v: -55.1 on 41) | F7 sign-off (`slack`) | missed |
+| hold and removal | no negative slack | -2.4 ps at FF on 2 SRAM write-data inputs in both modes; met at SS and TT; shift-mode hold at the ring node met (F6: -9.5 ps; trial F6c: met; trial F7v, F7's layout with threshold-voltage swaps: met, +0.5 ps) | F7 sign-off (`slack`) | missed |
 | port skew | 50 ps at port registers | 48.6 ps (clk_core at SS) | F7 sign-off (`clocks`) | met |
 | clock slew | 60 ps | 50.7 ps at TT | F7 sign-off (`clocks`) | met |
 | slew and capacitance | Liberty and SDC limits | data slew over 320 ps on 52 pins at FF, all on one net of 109 loads, worst 332 ps; none at SS or TT (F6: 203 pins at SS; trial F6c: 163) | F7 sign-off (`electrical`) | missed |
@@ -225,12 +239,27 @@ miss of an own check:
   guides from a full global route (F6e), was worse. What limits it is the
   distance from the `lf_ready` pin to 384 port registers within the
   port's 450 ps budget, and estimates that are too short for those nets.
+  The port registers sat at the mean clock arrival with 239 ps of slack
+  on their outputs; `b64ffa4` clocks those that miss later (40 ps on
+  `lf_data[130]` in a probe of F7's layout), and the threshold-voltage
+  step gained 11 ps on F7's layout (F7v: -55.1 ps); the two together are
+  not yet on a routed layout (r19).
 - Hold (F7): -2.4 ps at FF on two SRAM write-data inputs of bank 5, which
   the fast session left at +15 ps on estimates (F6: -9.5 ps; F6c: met).
+  The threshold-voltage step met them on F7's layout at sign-off (F7v,
+  +0.5 ps), below its own 2 ps aim, since those paths had no other cell to
+  slow with setup slack to spare (r19).
 - Slew (F7): 52 pins at FF over 320 ps by up to 12 ps, all on one net of
-  109 loads driven by a placement buffer, which the ECO's FF session read
-  within its limit; none at SS or TT (F6c: 163 pins at SS on five
-  scan-enable nets, which the wide-net split now mends).
+  109 loads driven by a placement buffer, which read 273 ps before the
+  ECO's route laid it again; none at SS or TT (F6c: 163 pins at SS on five
+  scan-enable nets, which the wide-net split now mends). The hold sessions
+  of `b64ffa4` split every net of 48 loads or more at 80% of the limit, not
+  yet on a routed layout (r19).
+- The ECO's route of trial F7a (r19) ended with one M2 spacing violation
+  against bank 7 after its last iteration, and its database was lost,
+  since the route script judged before it wrote; it now writes first. In
+  `make` the stage then routes every net after a new global route, F6's
+  mode, which lengthened unchanged nets (r16, r17).
 - The clock tree misses its clk_core targets: insertion 432.4 ps (350) and
   skew 134.3 ps at SS, 146.8 ps in shift mode (80) in F7 (F6: 421.8, 124.6
   and 140.3). Three kinds of attempt
