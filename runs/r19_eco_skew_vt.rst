@@ -1,16 +1,18 @@
-Trial F7a: port-register clock skew, slew splits at FF and threshold-voltage swaps after the route
-===================================================================================================
+Trials F7a and F7v: port-register clock skew, slew splits at FF and threshold-voltage swaps after the route
+============================================================================================================
 
 F7 (r18, release 1.0) missed sign-off on setup (-66.2 ps at SS, 60
 loop-filter port registers behind ``lf_ready``), hold (-2.4 ps at FF, two
 SRAM write-data inputs) and data slew (52 pins at FF on one net). This
 record reads those misses on F7's own final layout, gives the changes to
-the ECO stage that follow from them, and trial F7a: the changed ECO stage
-on a copy of F7's routed database before its ECO, taken to GDS, with the
-whole ``signoff`` run on it. F7a is not a run of ``make signoff``; a clean
-run of the same commit reproduces F7 up to its ECO, as F7 reproduced F6
-(r18), so F7a is what such a run is expected to give, and it is still no
-such run.
+the ECO stage that follow from them, and two trials on copies of F7's
+build: F7a, the changed ECO stage on F7's routed database before its
+ECO, whose detailed route ended with one violation and no layout, and
+F7v, the stage's last step alone on F7's final layout, taken to GDS with
+the whole ``signoff`` run on it. Neither is a run of ``make signoff``; a
+clean run of the same commit reproduces F7 up to its ECO, as F7
+reproduced F6 (r18), so F7a's sessions are what such a run is expected to
+give up to its route.
 
 What F7's layout shows
 ----------------------
@@ -32,8 +34,9 @@ Setup
    -66.2 to -55.4 ps (106 cells; -60.1 ps with flip-flops left alone).
    A later clock on the registers themselves gains more: one BUFx3 RVT
    buffer ahead of the 13 loop-filter registers of one leaf net moved
-   ``lf_data[130]``'s clock by 40 ps and its slack to -26.5 ps, a BUFx2
-   by 44 ps.
+   ``lf_data[130]``'s late clock arrival by 44 ps and its slack from
+   -66.2 to -26.5 ps (a BUFx4f: -32.1 ps, a BUFx6f: -38.1 ps), its new
+   leaf net estimated from placement.
 
 Hold
    Both endpoints (bank 5, ``wd_in[11]`` and ``wd_in[27]``) become met
@@ -118,12 +121,13 @@ ECO sessions
    =====================  ========================================  ========================================
 
    The session's report right after the port registers' buffers read a
-   worst setup slack of -10,208.4 ps (``report_worst_slack``), while
-   ``report_checks`` on the same state, in a session of our own on the same
-   database, gave -209.6 ps as the worst path, as before the buffers; the
-   repairs that followed ended at +2.6 ps. The figure is OpenSTA's worst
-   slack read right after the edits on clock nets; it was not traced
-   further.
+   worst setup slack of -10,208.4 ps (``report_worst_slack``). A session
+   of our own that repeated the step on F7's routed database before its
+   ECO (without the TT session's SRAM clock buffers) read the same figure
+   there, while ``report_checks`` on that state gave -209.6 ps as the
+   worst path, as before the buffers; the repairs that followed in F7a
+   ended at +2.6 ps. The figure is OpenSTA's worst slack read right after
+   the edits on clock nets; it was not traced further.
 
 ECO detailed route
    1,032 new cells, 11 resized, 3 removed; 1,991 nets to route again, the
