@@ -81,10 +81,19 @@ $(SCAN_GATE): $(GRT_HOLD) flow/scripts/scan_out_gate.tcl
 # mode, then legalization and rerouting of what changed. It writes 5_route.odb in place and keeps
 # the router's own result as 5_route_pre_eco.odb.
 ECO = $(RESULTS)/5_4_eco.done
-ECO_SCRIPTS = $(addprefix flow/scripts/,eco_extract.tcl eco_repair.tcl eco_route.tcl eco_vt.tcl)
+ECO_SCRIPTS = $(addprefix flow/scripts/,eco_extract.tcl eco_repair.tcl eco_route.tcl eco_route_tail.tcl \
+	eco_route_fix.tcl eco_vt.tcl)
 FUNC_SDC = flow/myeik_ibc.sdc
 # Nets whose pins lost their access point in a failed detailed route of the ECO, for the next attempt
 ECO_BLOCKED = $(RESULTS)/5_4_eco_blocked.txt
+# The same for the repair sessions of a route that ended with a few violations (eco_route_fix.tcl)
+ECO_FIX_BLOCKED = $(RESULTS)/5_4_eco_fix_blocked.txt
+ECO_FIX_REPORT = $(RESULTS)/5_4_eco_fix_input.rpt
+ECO_ROUTED = $(RESULTS)/5_4_eco_routed.odb
+ECO_DRC = $(FLOW_WORK)/reports/asap7/myeik_ibc/base/5_4_eco_drc.rpt
+# Repair sessions after each route attempt that ends with violations (at most MYEIK_ECO_FIX_LIMIT
+# in flow/config.mk); each routes again the nets that the last report names and those beside them.
+MYEIK_ECO_FIX_ATTEMPTS ?= 3
 # The ECO's detailed route attempts in order (eco_route.tcl): 'incremental' reroutes the nets that
 # the ECO changed and those beside its cells, 'guides' every net on the flow's own guides with new
 # guides for the changed nets, 'all' every net after a new global route. F5b's incremental
@@ -127,7 +136,7 @@ $(ECO): $(LOGS)/5_3_fillcell.log $(ECO_SCRIPTS)
 	$(call eco_step,RUN_SCRIPT=flow/scripts/eco_repair.tcl CORNERS=slow ECO_SDC=$(FUNC_SDC) ECO_INPUT=5_4_eco.odb ECO_FINAL_SETUP=1 RUN_LOG_NAME_STEM=5_4_eco_slow_final)
 	rm -f $(ECO_BLOCKED) $(ECO_BLOCKED).new
 	attempt=0; for mode in $(MYEIK_ECO_ROUTE_MODES); do \
-	  attempt=$$((attempt + 1)); rm -f $(ECO).ok; \
+	  attempt=$$((attempt + 1)); rm -f $(ECO).ok $(ECO_ROUTED) $(ECO_DRC) $(ECO_FIX_REPORT); \
 	  $(ORFS) run ECO_DONE_FILE=$(abspath $(ECO)).ok ECO_BLOCKED=$(abspath $(ECO_BLOCKED)) \
 	    ECO_REROUTE_ALL=$$(test $$mode = all && echo 1 || echo 0) \
 	    ECO_KEEP_GUIDES=$$(case $$mode in (guides*) echo 1;; (*) echo 0;; esac) \
@@ -135,6 +144,16 @@ $(ECO): $(LOGS)/5_3_fillcell.log $(ECO_SCRIPTS)
 	    RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt; \
 	  test -f $(ECO).ok && break; \
 	  test ! -f $(ECO_BLOCKED).new || mv $(ECO_BLOCKED).new $(ECO_BLOCKED); \
+	  rm -f $(ECO_FIX_BLOCKED) $(ECO_FIX_BLOCKED).new; test ! -f $(ECO_DRC) || cp $(ECO_DRC) $(ECO_FIX_REPORT); \
+	  fix=0; while test $$fix -lt $(MYEIK_ECO_FIX_ATTEMPTS) && test -f $(ECO_ROUTED) && test -f $(ECO_FIX_REPORT); do \
+	    fix=$$((fix + 1)); \
+	    $(ORFS) run ECO_DONE_FILE=$(abspath $(ECO)).ok ECO_BLOCKED=$(abspath $(ECO_FIX_BLOCKED)) \
+	      ECO_FIX_REPORT=$(abspath $(ECO_FIX_REPORT)) \
+	      RUN_SCRIPT=flow/scripts/eco_route_fix.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$${attempt}_fix_$$fix; \
+	    test -f $(ECO).ok && break; \
+	    test ! -f $(ECO_FIX_BLOCKED).new || mv $(ECO_FIX_BLOCKED).new $(ECO_FIX_BLOCKED); \
+	    test ! -f $(ECO_DRC) || cp $(ECO_DRC) $(ECO_FIX_REPORT); \
+	  done; test -f $(ECO).ok && break; \
 	done; test -f $(ECO).ok
 	$(call eco_step,RUN_SCRIPT=flow/scripts/eco_extract.tcl ECO_STEM=5_5_vt ECO_SOURCE=5_route.odb RUN_LOG_NAME_STEM=5_5_vt_extract)
 	$(call eco_step,$(VT_STEP) CORNERS=slow ECO_SDC=$(FUNC_SDC) VT_ACTION=setup VT_INPUT=5_route.odb VT_SLACK_FILE=$(VT_SLACK)_func.txt RUN_LOG_NAME_STEM=5_5_vt_slow)

@@ -166,7 +166,14 @@ estimate, and it stays well under the ceiling of 100,000 cells.
   lengthened nets that the ECO had not changed (the `lf_ready` nets from
   116 and 133 um to 189 and 207 um), the cause of F6's setup and slew
   misses; the incremental router stopped on DRT-1231 in its third
-  iteration on three databases (F5, F5b, F6a; r16, r17).
+  iteration on three databases (F5, F5b, F6a; r16, r17). A route attempt
+  that ends with at most 20 violations (`MYEIK_ECO_FIX_LIMIT`) is repaired
+  in place before the next mode is tried (`flow/scripts/eco_route_fix.tcl`,
+  up to three sessions): the nets that the router's report names get a box
+  over their pins on M1 to M7 beside their own guides, they and the signal
+  nets of every cell within 1.5 um of a violation lose their wires, and an
+  incremental detailed route, in which every other net keeps its wires,
+  routes them again.
 - A sign-off run must not share the machine with detailed routing: together
   they ran out of memory twice (F2's router, and F5b's ECO route at 33.8 GB
   while a sign-off run compiled its benches).
@@ -257,9 +264,14 @@ miss of an own check:
   yet on a routed layout (r19).
 - The ECO's route of trial F7a (r19) ended with one M2 spacing violation
   against bank 7 after its last iteration, and its database was lost,
-  since the route script judged before it wrote; it now writes first. In
-  `make` the stage then routes every net after a new global route, F6's
-  mode, which lengthened unchanged nets (r16, r17).
+  since the route script judged before it wrote; it now writes first. A
+  session of our own that repeated the route's preparation (legalization,
+  incremental global route, guides) on F7a's repaired database showed the
+  violating net `_004793_` guided up an M3 column of global-routing cells
+  (x 151.62 to 152.19 um) that the bank covers up to 152.044 um. Such a
+  route is now repaired in place (see the flow notes) rather than routed
+  again after a new global route, F6's mode, which lengthened unchanged
+  nets (r16, r17); the repair has not yet run on a routed database.
 - The clock tree misses its clk_core targets: insertion 432.4 ps (350) and
   skew 134.3 ps at SS, 146.8 ps in shift mode (80) in F7 (F6: 421.8, 124.6
   and 140.3). Three kinds of attempt
