@@ -93,7 +93,11 @@ ECO_ROUTED = $(RESULTS)/5_4_eco_routed.odb
 ECO_DRC = $(FLOW_WORK)/reports/asap7/myeik_ibc/base/5_4_eco_drc.rpt
 # Repair sessions after each route attempt that ends with violations (at most MYEIK_ECO_FIX_LIMIT
 # in flow/config.mk); each routes again the nets that the last report names and those beside them.
-MYEIK_ECO_FIX_ATTEMPTS ?= 3
+# The incremental router stops on DRT-1231 on one pin at a time, on nets that the repair did not
+# touch (trial F7b: a scan-enable pin of the write buffer in the first session, with or without
+# the window's scan-enable nets, then two more pins), and the next session also routes that pin's
+# net again; F7b's fifth session, with those three nets, routed clean.
+MYEIK_ECO_FIX_ATTEMPTS ?= 8
 # The ECO's detailed route attempts in order (eco_route.tcl): 'incremental' reroutes the nets that
 # the ECO changed and those beside its cells, 'guides' every net on the flow's own guides with new
 # guides for the changed nets, 'all' every net after a new global route. F5b's incremental

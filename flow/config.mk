@@ -176,10 +176,12 @@ export MYEIK_VT_HOLD_MARGIN = 2
 export MYEIK_ECO_THREADS = 14
 # A route attempt of the ECO that ends with at most MYEIK_ECO_FIX_LIMIT violations is repaired in
 # place (eco_route_fix.tcl): the nets that the router's report names and the signal nets of every
-# cell within MYEIK_ECO_FIX_WINDOW um of a violation lose their wires and are routed again, every
-# other net keeping its own. Trial F7a's route ended with one violation beside an SRAM.
+# cell within MYEIK_ECO_FIX_WINDOW um of a violation that have at most MYEIK_ECO_FIX_PINS pins
+# lose their wires and are routed again, every other net keeping its own. Trial F7a's route ended
+# with one violation beside an SRAM.
 export MYEIK_ECO_FIX_LIMIT = 20
 export MYEIK_ECO_FIX_WINDOW = 1.5
+export MYEIK_ECO_FIX_PINS = 8
 # Clock pins over this slew at TT (ps) make the ECO give each SRAM clock pin on their net a buffer
 # of its own (eco_repair.tcl, ECO_CLOCK_SLEW): sign-off's bar is 60 ps, and the changed nets are
 # only estimated in that session.

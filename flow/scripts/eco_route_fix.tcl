@@ -72,7 +72,11 @@ if {$violations > $::env(MYEIK_ECO_FIX_LIMIT)} {
 puts "eco_fix: $violations violations in the report of the failed attempt, [dict size $touched] signal nets named"
 
 # Signal nets of the cells within the window of each violation, so that the router has room to
-# move: clock nets stay as the tree was extracted unless the report names them.
+# move: clock nets stay as the tree was extracted unless the report names them, and nets of more
+# than MYEIK_ECO_FIX_PINS pins keep their wires. In trial F7b's first repair sessions the window's
+# nets included three scan-enable nets of 31 to 54 pins, which one violation beside a bank does not
+# call for; routed again across the die, they left 194 and 228 violations after the router's first
+# iteration.
 set window [expr {round($::env(MYEIK_ECO_FIX_WINDOW) * $dbu)}]
 set named [dict size $touched]
 foreach box $boxes {
@@ -94,7 +98,8 @@ foreach box $boxes {
     lappend cells [$inst getName]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}
+          && [llength [$net getITerms]] + [llength [$net getBTerms]] <= $::env(MYEIK_ECO_FIX_PINS)} {
         dict set touched [$net getName] $net
       }
     }
@@ -102,7 +107,7 @@ foreach box $boxes {
   puts "eco_fix: violation at ($x0, $y0) on $layer: [llength $cells] cells within\
     $::env(MYEIK_ECO_FIX_WINDOW) um: [lrange $cells 0 9]"
 }
-puts "eco_fix: [expr {[dict size $touched] - $named}] more nets of cells beside the violations"
+puts "eco_fix: [expr {[dict size $touched] - $named}] more nets of at most $::env(MYEIK_ECO_FIX_PINS) pins of cells beside the violations"
 
 # Nets whose pins had no access point in an earlier fix attempt
 set blocked_before {}

@@ -169,9 +169,10 @@ estimate, and it stays well under the ceiling of 100,000 cells.
   iteration on three databases (F5, F5b, F6a; r16, r17). A route attempt
   that ends with at most 20 violations (`MYEIK_ECO_FIX_LIMIT`) is repaired
   in place before the next mode is tried (`flow/scripts/eco_route_fix.tcl`,
-  up to three sessions): the nets that the router's report names get a box
+  up to eight sessions): the nets that the router's report names get a box
   over their pins on M1 to M7 beside their own guides, they and the signal
-  nets of every cell within 1.5 um of a violation lose their wires, and an
+  nets of at most 8 pins of every cell within 1.5 um of a violation lose
+  their wires, and an
   incremental detailed route, in which every other net keeps its wires,
   routes them again.
 - A sign-off run must not share the machine with detailed routing: together
