@@ -120,9 +120,23 @@ VT_SLACK = $(abspath $(RESULTS))/5_5_vt_setup
 VT_STEP = RUN_SCRIPT=flow/scripts/eco_vt.tcl VT_SPEF=$(abspath $(RESULTS))/5_5_vt.spef VT_OUTPUT=5_5_vt.odb \
 	VT_SLACK_FILES="$(VT_SLACK)_func.txt $(VT_SLACK)_shift.txt"
 
+# Split thresholds of the ECO sessions (eco_repair.tcl) kept here rather than in flow/config.mk,
+# which every stage of the flow reads, so that changing them redoes the ECO stage alone.
+# MYEIK_ECO_NEAR_LOADS: the hold sessions split a net of this many loads or more with a load at
+# MYEIK_ECO_NEAR_SLEW (flow/config.mk) or more; trial F7b's FF pins over the limit beside
+# net24053's sat on net13343 (46 loads, 299.6 ps at FF on F7's routed database, 322 ps at sign-off),
+# which the earlier bar of 48 loads passed over.
+# MYEIK_ECO_FINAL_WIDE_LOADS: the last slow session splits changed nets of this many loads or more
+# at MYEIK_ECO_WIDE_SLEW or more, estimated, before its setup repair: in F7b the FF session's
+# repair_design made net24053 (28 clock-gate test-enable pins behind wire24070, estimated at 185 ps
+# at SS), which read 333.8 ps at SS at sign-off, and no slow session came after it but the last.
+MYEIK_ECO_NEAR_LOADS ?= 24
+MYEIK_ECO_FINAL_WIDE_LOADS ?= 24
+
 define eco_step
 	rm -f $(ECO).ok
-	$(ORFS) run ECO_DONE_FILE=$(abspath $(ECO)).ok $(1)
+	$(ORFS) run ECO_DONE_FILE=$(abspath $(ECO)).ok MYEIK_ECO_NEAR_LOADS=$(MYEIK_ECO_NEAR_LOADS) \
+	  MYEIK_ECO_FINAL_WIDE_LOADS=$(MYEIK_ECO_FINAL_WIDE_LOADS) $(1)
 	test -f $(ECO).ok
 endef
 

@@ -208,8 +208,8 @@ proc eco_split_wide_nets {buffer_cell min_loads min_slew nets_before} {
 # longer: on F7's layout net11083 (109 loads, a placement buffer) read 273 ps at FF on the routed
 # database before the ECO and 332 ps on the final one, against the limit of 320 ps, while no
 # session had found it over (repair_design reports such extracted nets as repaired and adds
-# nothing). A net of at least MYEIK_ECO_WIDE_LOADS loads with a load at MYEIK_ECO_NEAR_SLEW ps or
-# more is split in halves once.
+# nothing). A net of at least MYEIK_ECO_NEAR_LOADS loads (Makefile) with a load at
+# MYEIK_ECO_NEAR_SLEW ps or more is split in halves once.
 proc eco_split_near_wide_nets {buffer_cell min_loads near_slew} {
   with_output_to_variable text {
     report_check_types -max_slew -max_count 1000000 -digits 1
@@ -398,6 +398,15 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
   if {$corner ne "slow"} {
     error "eco_repair: ECO_FINAL_SETUP is for the slow corner"
   }
+  # Nets that the hold sessions' repair_design made are seen at SS here for the first time
+  # (MYEIK_ECO_FINAL_WIDE_LOADS in the Makefile). read_spef above drops the placement estimate of
+  # every net that the SPEF does not hold, so those nets carry no wire here: a session of our own
+  # on F7a's repaired database read 19.8 ps at net24053's far load after read_spef and 188.3 ps on
+  # the placement estimate. They are judged on a new placement estimate of every net, and the
+  # session's parasitics are read again afterwards.
+  estimate_parasitics -placement
+  eco_split_wide_nets $::env(MYEIK_ECO_SPLIT_BUFFER) $::env(MYEIK_ECO_FINAL_WIDE_LOADS) $::env(MYEIK_ECO_WIDE_SLEW) $nets_before
+  read_spef $spef
   repair_timing -setup -setup_margin $::env(MYEIK_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 } elseif {$corner eq "slow"} {
   if {[string match *myeik_ibc.sdc $sdc] && ![info exists ::env(ECO_FINAL_SETUP)]} {
@@ -419,7 +428,7 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
   # over the limit itself, had found none.
   repair_design -verbose -slew_margin $::env(MYEIK_ECO_SLEW_MARGIN) -cap_margin $::env(MYEIK_ECO_CAP_MARGIN)
   eco_split_slow_nets $::env(MYEIK_ECO_SPLIT_BUFFER)
-  eco_split_near_wide_nets $::env(MYEIK_ECO_SPLIT_BUFFER) $::env(MYEIK_ECO_WIDE_LOADS) $::env(MYEIK_ECO_NEAR_SLEW)
+  eco_split_near_wide_nets $::env(MYEIK_ECO_SPLIT_BUFFER) $::env(MYEIK_ECO_NEAR_LOADS) $::env(MYEIK_ECO_NEAR_SLEW)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
 
