@@ -61,6 +61,9 @@ F6e    1cecf70              ECO route, GDS  -46       -1,223          -8      0 
 F7a    b64ffa4              ECO repairs     +2        0               met     n/a       n/a    n/a         r19
 F7a    b64ffa4              ECO route       n/a       n/a             n/a     n/a       1      n/a         r19
 F7v    b64ffa4              GDS, sign-off   -55       -464            +0.5    0         0      23,593      r19
+F7b    f6cbbc2              ECO route       n/a       n/a             n/a     n/a       1      n/a         r20
+F7b    f6cbbc2              ECO repair      n/a       n/a             n/a     n/a       0      n/a         r20
+F7b    f6cbbc2              GDS, sign-off   +1.5      0               +1.2    0         0      23,592      r20
 =====  ===================  ==============  ========  ==============  ======  ========  =====  ==========  ================
 
 S2 and P2 ran on a work tree between 9df4315 and bf62331, with the clock
@@ -131,4 +134,9 @@ stage on F7's routed database before its ECO, whose detailed route ended
 with one violation after its last iteration (its ECO row is the last slow
 session's estimate); F7v is the stage's last step, the threshold-voltage
 swaps, alone on F7's final layout, taken to GDS by ORFS's ``do-finish``
-and ``do-gds`` with the whole ``signoff`` run on it, read as F1's. Bench runs that decided something are in r02 (throughput) and r03 (mutants).
+and ``do-gds`` with the whole ``signoff`` run on it, read as F1's. F7b (r20) is a trial too: F7a's repaired database
+routed again with the route script of ``f6cbbc2`` (the ECO's sessions of
+``b64ffa4`` are unchanged there), its one violation repaired in place by
+that commit's repair sessions (the last one with three nets given by
+hand), then the threshold-voltage step, ``do-finish``, ``do-gds`` and the
+whole ``signoff`` run, read as F1's. Bench runs that decided something are in r02 (throughput) and r03 (mutants).

@@ -49,8 +49,20 @@ on 41 endpoints, with the same 52 slew pins at FF (SIGNOFF OPEN, 27
 passed; open: slack, electrical); F7a, the whole changed stage on F7's
 routed database before its ECO, met setup (+1.8 ps) and hold on its
 sessions' estimates, but its detailed route ended with one M2 spacing
-violation after its last iteration, so it has no layout. No `make
-signoff` of `b64ffa4` or later has been run: the figures below are F7's.
+violation after its last iteration, so it has no layout.
+
+Trial F7b (`runs/r20_eco_route_fix.rst`) routed F7a's repaired database
+again, repaired that one violation in place (`flow/scripts/eco_route_fix.tcl`,
+since `30825e4`), ran the threshold-voltage step and the whole `signoff`
+run: **setup and hold met at every corner in both modes** (worst setup
++1.5 ps at SS on `lf_ready`'s port registers, worst hold +1.2 ps at FF),
+the first layout of this block with no timing miss at sign-off. It ended
+SIGNOFF FAIL (26 passed; failed: slack, record; open: electrical): `slack`
+and `record` fail only because the trial beats F7's figures, which
+`signoff/pending` and `runs/signoff.csv` hold, and data slew stays over
+320 ps on 8 pins at SS and 13 at FF, all clock-gate test-enable inputs on
+two nets, which `443d09f` now splits. A trial is not a `make signoff` run,
+and none of `b64ffa4` or later has ended yet: the figures below are F7's.
 
 ## Targets and results
 
@@ -78,11 +90,11 @@ timing of the whole block is the level's own.
 | skew within a clock | 80 ps | clk_core 134.3 ps at SS and 119.7 at FF, 146.8 in shift mode at SS; clk_mem 64.8, clk_cmd 58.8, clk_ring 35.3 | F7, `scripts/clock_tree.tcl` | clk_core missed |
 | divided clocks at crossings | within 80 ps of the core | at most 55.3 ps | F7, `scripts/clock_tree.tcl` | met |
 | crossing table | every synchronous pair within 80 ps, no negative slack | all within 80 ps; worst setup +22.7 ps (clk_core to clk_mem at SS) | F7, `doc/crossings.rst` | met |
-| setup | no negative slack | -66.2 ps at SS on 60 endpoints, the loop-filter port registers behind `lf_ready` (F6: -79.6; trial F6c: -24.8 on 22; trial F7v: -55.1 on 41) | F7 sign-off (`slack`) | missed |
-| hold and removal | no negative slack | -2.4 ps at FF on 2 SRAM write-data inputs in both modes; met at SS and TT; shift-mode hold at the ring node met (F6: -9.5 ps; trial F6c: met; trial F7v, F7's layout with threshold-voltage swaps: met, +0.5 ps) | F7 sign-off (`slack`) | missed |
+| setup | no negative slack | -66.2 ps at SS on 60 endpoints, the loop-filter port registers behind `lf_ready` (F6: -79.6; trial F6c: -24.8 on 22; trial F7v: -55.1 on 41; trial F7b: met, +1.5 ps) | F7 sign-off (`slack`) | missed |
+| hold and removal | no negative slack | -2.4 ps at FF on 2 SRAM write-data inputs in both modes; met at SS and TT; shift-mode hold at the ring node met (F6: -9.5 ps; trial F6c: met; trial F7v, F7's layout with threshold-voltage swaps: met, +0.5 ps; trial F7b: met, +1.2 ps) | F7 sign-off (`slack`) | missed |
 | port skew | 50 ps at port registers | 48.6 ps (clk_core at SS) | F7 sign-off (`clocks`) | met |
 | clock slew | 60 ps | 50.7 ps at TT | F7 sign-off (`clocks`) | met |
-| slew and capacitance | Liberty and SDC limits | data slew over 320 ps on 52 pins at FF, all on one net of 109 loads, worst 332 ps; none at SS or TT (F6: 203 pins at SS; trial F6c: 163) | F7 sign-off (`electrical`) | missed |
+| slew and capacitance | Liberty and SDC limits | data slew over 320 ps on 52 pins at FF, all on one net of 109 loads, worst 332 ps; none at SS or TT (F6: 203 pins at SS; trial F6c: 163; trial F7b: 8 pins at SS, 5 at TT, 13 at FF on two clock-gate test-enable nets, worst 333.8 ps) | F7 sign-off (`electrical`) | missed |
 | global routing | no overflow | 0, 28.39% of capacity (the flow's global route; the ECO routes on its guides) | F7 (r18) | met |
 | detailed routing | no violation | 0 after eight iterations of the ECO's route | F7, and sign-off (`routing`) | met |
 | DRC | no class beyond a stock block's | passed | F7 sign-off (`drc`) | met |
@@ -250,29 +262,43 @@ miss of an own check:
   The port registers sat at the mean clock arrival with 239 ps of slack
   on their outputs; `b64ffa4` clocks those that miss later (40 ps on
   `lf_data[130]` in a probe of F7's layout), and the threshold-voltage
-  step gained 11 ps on F7's layout (F7v: -55.1 ps); the two together are
-  not yet on a routed layout (r19).
+  step gained 11 ps on F7's layout (F7v: -55.1 ps); the two together met
+  setup at sign-off in trial F7b (+1.5 ps, r20), not yet in a `make
+  signoff` run.
 - Hold (F7): -2.4 ps at FF on two SRAM write-data inputs of bank 5, which
   the fast session left at +15 ps on estimates (F6: -9.5 ps; F6c: met).
   The threshold-voltage step met them on F7's layout at sign-off (F7v,
   +0.5 ps), below its own 2 ps aim, since those paths had no other cell to
-  slow with setup slack to spare (r19).
+  slow with setup slack to spare (r19); trial F7b met hold everywhere
+  (+1.2 ps at FF, r20).
 - Slew (F7): 52 pins at FF over 320 ps by up to 12 ps, all on one net of
   109 loads driven by a placement buffer, which read 273 ps before the
   ECO's route laid it again; none at SS or TT (F6c: 163 pins at SS on five
   scan-enable nets, which the wide-net split now mends). The hold sessions
-  of `b64ffa4` split every net of 48 loads or more at 80% of the limit, not
-  yet on a routed layout (r19).
-- The ECO's route of trial F7a (r19) ended with one M2 spacing violation
-  against bank 7 after its last iteration, and its database was lost,
-  since the route script judged before it wrote; it now writes first. A
-  session of our own that repeated the route's preparation (legalization,
-  incremental global route, guides) on F7a's repaired database showed the
-  violating net `_004793_` guided up an M3 column of global-routing cells
-  (x 151.62 to 152.19 um) that the bank covers up to 152.044 um. Such a
-  route is now repaired in place (see the flow notes) rather than routed
-  again after a new global route, F6's mode, which lengthened unchanged
-  nets (r16, r17); the repair has not yet run on a routed database.
+  of `b64ffa4` split that net in trial F7b, which then had 8 pins over at
+  SS and 13 at FF (worst 333.8 ps) on two other nets of clock-gate
+  test-enable pins: one made by the FF session's `repair_design` and
+  judged at SS only on no wire (see below), one of 46 loads under the
+  split's bar of 48 (r20). `443d09f` splits both kinds; not yet on a
+  routed layout.
+- The ECO's route of F7a's repaired database ends with one M2 spacing
+  violation against bank 7 (F7a, and F7b, which repeated it): the
+  incremental global route guides the net `_004793_` up an M3 column of
+  global-routing cells (x 151.62 to 152.19 um) that the bank covers up to
+  152.044 um. The in-place repair cleared it in F7b, but only in its fifth
+  session, with the nets of three DRT-1231 pins given by hand (r20); the
+  Makefile's loop gives each next session one more such net, up to eight
+  sessions of up to 38 minutes, so a `make signoff` run may spend hours
+  there. Guides that keep the changed nets off a bank's edge on M1 to M4
+  would avoid the violation; they are not written.
+- Every ECO session times the nets that an earlier session made without
+  wire parasitics: `read_spef` drops the placement estimate of each net
+  that the SPEF does not hold (a session of our own read 19.8 ps at a far
+  load of `net24053` after `read_spef`, 188.3 ps estimated). Setup is
+  optimistic and hold pessimistic on those nets in every session after
+  the first; only the last slow session's split of wide nets works around
+  it (r20). A SPEF holding the extracted nets and the estimates of the
+  changed ones would mend it.
 - The clock tree misses its clk_core targets: insertion 432.4 ps (350) and
   skew 134.3 ps at SS, 146.8 ps in shift mode (80) in F7 (F6: 421.8, 124.6
   and 140.3). Three kinds of attempt
@@ -285,9 +311,10 @@ miss of an own check:
   database and a detailed route of their own.
 - The ECO's incremental detailed route stopped on DRT-1231 on untouched
   pins in its third iteration on F5, F5b and F6a, after about an hour each
-  time (r16, r17); its cause is not known. The stage routes every net on
+  time (r16, r17), and in F7b's repair sessions on one untouched pin a
+  session (r20); its cause is not known. The stage routes every net on
   kept guides instead, which costs a full detailed route (about 70 to 90
-  min).
+  min), and uses the incremental router only to repair a few violations.
 - The incremental global route writes no guide into the database for the
   nets that the repair sessions made (450 on F6's database, 227 on F6a's, 453 on F7's),
   so the ECO's route gives them boxes over their pins on M1 to M4, which
