@@ -193,10 +193,19 @@ What F7b shows, and what it does not
   would not get the three nets by hand: it would take one more session
   per DRT-1231 pin, and which pins the smaller window meets after the
   first is not known.
-* Every ECO session times the nets that an earlier session made without
-  wire parasitics (the ``read_spef`` finding above), in setup and hold
-  alike. Only the last slow session's split now works around it; the
-  sessions' setup and hold figures for those nets are optimistic for
-  setup and pessimistic for hold. A SPEF that holds both the extracted
-  nets and the estimate of the changed ones would mend it; it is not
-  written.
+* Every ECO session up to F7b timed the nets that an earlier session had
+  made without wire parasitics (the ``read_spef`` finding above), in
+  setup and hold alike: optimistic for setup, pessimistic for hold.
+
+Later change
+------------
+
+The sessions now write the placement estimate of every net to a SPEF of
+its own and read the changed nets' part of it after the extraction's
+(``eco_repair.tcl``); a session of our own on F7a's repaired database
+showed that two SPEFs read one after the other add up (188.3 ps at
+``net24053``'s far load from the estimate, 289.8 ps at SS on
+``net13343`` from the extraction). The last slow session on that database
+then split the same two nets with four buffers as with the work-around of
+``443d09f``, which it replaces, and left setup met on its estimate (7
+endpoints under 0 ps before its repair). Not yet on a routed layout.

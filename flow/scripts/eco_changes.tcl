@@ -48,9 +48,10 @@ proc eco_changed_nets {block nets_before} {
   return $changed
 }
 
-# Copy of the SPEF without the given nets, whose extracted wires no longer match their pins.
-# Names are compared without escapes, since the SPEF escapes brackets and odb may not.
-proc eco_filter_spef {source_path nets out_path} {
+# Copy of the SPEF without the given nets, whose extracted wires no longer match their pins, or
+# (keep = 1) with only those nets. Names are compared without escapes, since the SPEF escapes
+# brackets and odb may not. Returns the number of nets left out.
+proc eco_filter_spef {source_path nets out_path {keep 0}} {
   set skip [dict create]
   foreach name $nets {
     dict set skip [string map {\\ ""} $name] 1
@@ -75,7 +76,7 @@ proc eco_filter_spef {source_path nets out_path} {
     } elseif {[regexp {^\*D_NET (\S+)} $line -> key]} {
       set in_map 0
       set name [expr {[dict exists $names $key] ? [dict get $names $key] : $key}]
-      if {[dict exists $skip [string map {\\ ""} $name]]} {
+      if {[dict exists $skip [string map {\\ ""} $name]] != $keep} {
         set dropping 1
         incr dropped
         continue

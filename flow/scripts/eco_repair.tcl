@@ -24,11 +24,16 @@ read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 remove_fillers
 
 # Parasitics
-# Every net is estimated from its placement first, and the SPEF then replaces the estimate on
-# the nets that are unchanged since extraction. Nets that an earlier session changed keep the
-# estimate, because their extracted wire still reaches the old pins. The resizer estimates its
-# own changes the same way (with the SPEF alone it falls back to wire load models, EST-0027, and
-# stops on RSZ-0089).
+# Unchanged nets take the extraction of the routed database; nets that an earlier session changed
+# take their placement estimate, because their extracted wire still reaches the old pins. The
+# estimate of every net is written to a SPEF of its own, and the changed nets' part of it is read
+# after the extraction's: read_spef drops the estimate that estimate_parasitics leaves in the
+# timer for each net that the SPEF does not hold, so up to trial F7b (runs/r20) every session
+# timed the earlier sessions' nets with no wire (net24053's far load: 19.8 ps at SS against 188.3
+# ps estimated and 333.8 ps at sign-off). Two SPEFs read one after the other add up (a session of
+# our own on F7a's repaired database: 188.3 ps on net24053, 289.8 ps extracted on net13343). The
+# resizer estimates its own changes the same way (with the SPEF alone it falls back to wire load
+# models, EST-0027, and stops on RSZ-0089).
 source [file join [file dirname [info script]] eco_changes.tcl]
 lassign [eco_read_record $::env(RESULTS_DIR)/${eco_stem}_before.txt] cells_before nets_before
 set changed [eco_changed_nets [ord::get_db_block] $nets_before]
@@ -36,8 +41,13 @@ set spef $::env(RESULTS_DIR)/${eco_stem}_session.spef
 set dropped [eco_filter_spef $::env(RESULTS_DIR)/${eco_stem}.spef $changed $spef]
 puts "eco: [llength $changed] nets changed since extraction, $dropped left out of the SPEF"
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+set estimate_spef $::env(RESULTS_DIR)/${eco_stem}_estimate.spef
+set changed_spef $::env(RESULTS_DIR)/${eco_stem}_changed.spef
+estimate_parasitics -placement -spef_file $estimate_spef
+set others [eco_filter_spef $estimate_spef $changed $changed_spef 1]
 read_spef $spef
+read_spef $changed_spef
+puts "eco: the changed nets' placement estimate read after the SPEF ($others other nets left out of it)"
 
 # Constraints of the mode, counted from the built tree
 set ::clock_tree_built 1
@@ -399,14 +409,8 @@ if {[info exists ::env(ECO_CLOCK_SLEW)]} {
     error "eco_repair: ECO_FINAL_SETUP is for the slow corner"
   }
   # Nets that the hold sessions' repair_design made are seen at SS here for the first time
-  # (MYEIK_ECO_FINAL_WIDE_LOADS in the Makefile). read_spef above drops the placement estimate of
-  # every net that the SPEF does not hold, so those nets carry no wire here: a session of our own
-  # on F7a's repaired database read 19.8 ps at net24053's far load after read_spef and 188.3 ps on
-  # the placement estimate. They are judged on a new placement estimate of every net, and the
-  # session's parasitics are read again afterwards.
-  estimate_parasitics -placement
+  # (MYEIK_ECO_FINAL_WIDE_LOADS in the Makefile), on their placement estimate.
   eco_split_wide_nets $::env(MYEIK_ECO_SPLIT_BUFFER) $::env(MYEIK_ECO_FINAL_WIDE_LOADS) $::env(MYEIK_ECO_WIDE_SLEW) $nets_before
-  read_spef $spef
   repair_timing -setup -setup_margin $::env(MYEIK_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 } elseif {$corner eq "slow"} {
   if {[string match *myeik_ibc.sdc $sdc] && ![info exists ::env(ECO_FINAL_SETUP)]} {

@@ -291,14 +291,15 @@ miss of an own check:
   sessions of up to 38 minutes, so a `make signoff` run may spend hours
   there. Guides that keep the changed nets off a bank's edge on M1 to M4
   would avoid the violation; they are not written.
-- Every ECO session times the nets that an earlier session made without
-  wire parasitics: `read_spef` drops the placement estimate of each net
-  that the SPEF does not hold (a session of our own read 19.8 ps at a far
-  load of `net24053` after `read_spef`, 188.3 ps estimated). Setup is
-  optimistic and hold pessimistic on those nets in every session after
-  the first; only the last slow session's split of wide nets works around
-  it (r20). A SPEF holding the extracted nets and the estimates of the
-  changed ones would mend it.
+- Up to trial F7b every ECO session timed the nets that an earlier
+  session had made without wire parasitics: `read_spef` drops the
+  placement estimate of each net that the SPEF does not hold (a session
+  of our own read 19.8 ps at a far load of `net24053` after `read_spef`,
+  188.3 ps estimated), so setup was optimistic and hold pessimistic on
+  those nets (r20). The sessions now read the changed nets' estimate from
+  a SPEF of its own after the extraction's; the last slow session on
+  F7a's repaired database then split the same two nets as with the
+  earlier work-around. This is not yet on a routed layout.
 - The clock tree misses its clk_core targets: insertion 432.4 ps (350) and
   skew 134.3 ps at SS, 146.8 ps in shift mode (80) in F7 (F6: 421.8, 124.6
   and 140.3). Three kinds of attempt
