@@ -159,9 +159,13 @@ estimate, and it stays well under the ceiling of 100,000 cells.
   count; r19), and splits changed nets of 48 loads or
   more whose estimated slew is 140 ps or more (the scan-enable nets that
   read about twice their estimate once routed, r17). Each hold session
-  repairs its own corner's slew before hold and splits every net of 48
-  loads or more with a load at 80% of the limit (F7's one slew miss,
-  r19). The slow sessions repair setup to zero on their estimate
+  repairs its own corner's slew before hold and splits every net of 24
+  loads or more with a load at 80% of the limit (F7's one slew miss, r19;
+  48 loads until F7b, r20), and the last slow session splits changed nets
+  of 24 loads or more estimated at 140 ps or more before its setup repair
+  (F7b's slew miss, r20). Each session times unchanged nets on the routed
+  database's extraction and changed nets on their placement estimate,
+  each read from a SPEF (r20). The slow sessions repair setup to zero on their estimate
   (`MYEIK_ECO_SETUP_MARGIN`); F7's margin of 30 ps added buffer
   stages on `lf_ready`'s tree which extraction did not bear out (r18).
   After its route the stage swaps threshold voltages on the extracted
