@@ -143,9 +143,9 @@ export MYEIK_ECO_SPLIT_BUFFER = BUFx12f_ASAP7_75t_L
 # 398 ps extracted, against the limit of 320 (runs/r17).
 export MYEIK_ECO_WIDE_LOADS = 48
 export MYEIK_ECO_WIDE_SLEW = 140
-# Nets of MYEIK_ECO_WIDE_LOADS loads or more with a load at this slew (ps) or more are split in the
-# hold sessions too, changed or not: on F7 one such net read 273 ps at FF before the ECO's route and
-# 332 ps after it (runs/r18), so 80% of the limit.
+# Nets of MYEIK_ECO_NEAR_LOADS loads or more (in the Makefile, with the reason for 24) with a load
+# at this slew (ps) or more are split in the hold sessions too, changed or not: on F7 one such net
+# read 273 ps at FF before the ECO's route and 332 ps after it (runs/r18), so 80% of the limit.
 export MYEIK_ECO_NEAR_SLEW = 256
 # Setup slack (ps) that the slow sessions repair to on their estimate. A margin of 30 ps (F7,
 # runs/r18) made the repair add buffer stages to lf_ready's tree that counted as a gain on the
