@@ -407,6 +407,9 @@ module ibc_block_seq #(
   logic             boundary;
   logic             visible;
   logic             all_visible;
+  logic [7:0]       generated_next;
+  logic [7:0]       completed_next;
+  logic [15:0]      idle_next;
 
   assign boundary = emit && p2_ctu_first && emitted_valid;
 
@@ -481,10 +484,17 @@ module ibc_block_seq #(
           fill = TRACK - 1;
         end
         valid_next[fill]   = 1'b1;
-        started_next[fill] = 1'b0;
         ctu_next[fill]     = emitted_ctu;
         last_next[fill]    = generated - 8'd1;
-        count_next[fill]   = 16'd0;
+        // Units leave in order, so the CTU's last unit has left (or leaves now) exactly when every
+        // generated unit has: the entry then counts on from that unit's leaving.
+        if (completed_next == generated) begin
+          started_next[fill] = 1'b1;
+          count_next[fill]   = idle_next;
+        end else begin
+          started_next[fill] = 1'b0;
+          count_next[fill]   = 16'd0;
+        end
       end
 
       track_valid   <= valid_next;
@@ -506,10 +516,6 @@ module ibc_block_seq #(
       emitted_ctu <= p2_ctu;
     end
   end
-
-  logic [7:0]  generated_next;
-  logic [7:0]  completed_next;
-  logic [15:0] idle_next;
 
   always_comb begin
     generated_next = generated + 8'(emit);

@@ -281,7 +281,9 @@ module ibc_cmd_intake (
       d2_units      <= d1_units;
       d2_drop       <= d1_outside || d1_crossing;
       d2_rules      <= rule_inside && rule_disjoint && rule_row_order;
-      d2_ref_ctu    <= 14'(7'(ref_y_ctu)) * 14'(columns) + 14'(7'(ref_x_ctu));
+      // unsigned bits: a size cast keeps a signed operand signed, and CTU rows and columns
+      // 64 to 127 would be sign-extended
+      d2_ref_ctu    <= 14'(ref_y_ctu[6:0]) * 14'(columns) + 14'(ref_x_ctu[6:0]);
       d2_span_x     <= end_x_ctu != ref_x_ctu;
       d2_span_y     <= end_y_ctu != ref_y_ctu;
       for (int r = 0; r < 8; r++) begin

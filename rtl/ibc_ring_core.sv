@@ -42,6 +42,7 @@ module ibc_ring_core (
   output logic        status_request,
   input  logic        status_ack,
   output logic        snapshot_current,
+  output logic        snapshot_config_ack,
   output logic        snapshot_bv_error,
   output logic        snapshot_fs_error,
   output logic        snapshot_bad_command,
@@ -162,6 +163,7 @@ module ibc_ring_core (
   always_ff @(posedge clk) begin
     if (ring_rst_sync_n && status_idle) begin
       snapshot_current     <= cfg_active && !cfg_wait_valid;
+      snapshot_config_ack  <= config_ack;
       snapshot_bv_error    <= bv_error;
       snapshot_fs_error    <= fs_error;
       snapshot_bad_command <= bad_command;

@@ -33,6 +33,7 @@ module ibc_ring_node #(
   input  logic        status_request,
   output logic        status_ack,
   input  logic        snapshot_current,
+  input  logic        snapshot_config_ack,
   input  logic        snapshot_bv_error,
   input  logic        snapshot_fs_error,
   input  logic        snapshot_bad_command,
@@ -269,6 +270,7 @@ module ibc_ring_node #(
 
   // Status copy, captured when the core toggles status_request
   logic        copy_current;
+  logic        copy_config_ack;
   logic        copy_bv_error;
   logic        copy_fs_error;
   logic        copy_bad_command;
@@ -286,6 +288,7 @@ module ibc_ring_node #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       copy_current     <= 1'b0;
+      copy_config_ack  <= 1'b0;
       copy_bv_error    <= 1'b0;
       copy_fs_error    <= 1'b0;
       copy_bad_command <= 1'b0;
@@ -294,6 +297,7 @@ module ibc_ring_node #(
       copy_fs_count    <= '0;
     end else if (status_capture) begin
       copy_current     <= snapshot_current;
+      copy_config_ack  <= snapshot_config_ack;
       copy_bv_error    <= snapshot_bv_error;
       copy_fs_error    <= snapshot_fs_error;
       copy_bad_command <= snapshot_bad_command;
@@ -312,7 +316,9 @@ module ibc_ring_node #(
   logic [15:0] response_value;
 
   assign in_core      = delivered && !core_needs_set_sync;
-  assign active       = in_core && copy_current;
+  // The snapshot describes the last set only once it carries that set's acknowledge: a snapshot
+  // taken before the core took the set still tells of the one before.
+  assign active       = in_core && copy_current && copy_config_ack == config_request;
   assign status_value = {9'd0, copy_align_error, copy_bad_command, copy_fs_error, copy_bv_error,
                          active, in_core, committed};
 

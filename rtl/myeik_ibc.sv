@@ -106,6 +106,7 @@ module myeik_ibc #(
   logic        status_request;
   logic        status_ack;
   logic        snapshot_current;
+  logic        snapshot_config_ack;
   logic        snapshot_bv_error;
   logic        snapshot_fs_error;
   logic        snapshot_bad_command;
@@ -154,6 +155,7 @@ module myeik_ibc #(
     .status_request       (status_request),
     .status_ack           (status_ack),
     .snapshot_current     (snapshot_current),
+    .snapshot_config_ack  (snapshot_config_ack),
     .snapshot_bv_error    (snapshot_bv_error),
     .snapshot_fs_error    (snapshot_fs_error),
     .snapshot_bad_command (snapshot_bad_command),
@@ -193,6 +195,7 @@ module myeik_ibc #(
     .status_request       (status_request),
     .status_ack           (status_ack),
     .snapshot_current     (snapshot_current),
+    .snapshot_config_ack  (snapshot_config_ack),
     .snapshot_bv_error    (snapshot_bv_error),
     .snapshot_fs_error    (snapshot_fs_error),
     .snapshot_bad_command (snapshot_bad_command),
