@@ -235,8 +235,12 @@ read-only ``ID`` at 0x00, the picture size, stride, plane bases and
 1. Write ``PIC_WIDTH``, ``PIC_HEIGHT``, ``STRIDE``, ``BASE_Y``, ``BASE_CB``,
    ``BASE_CR`` and ``FS_VISIBLE`` on the ring at the block's node address.
 2. Write ``COMMIT``. The set goes to the core, where it waits.
-3. Send the picture start of the picture that uses it. The block applies the
-   set there, once every fetch of the earlier picture has finished.
+3. Once ``STATUS.in_core`` reads 1, send the picture start of the picture
+   that uses it. The block applies the set there, once the earlier picture's
+   last loop-filter beat has been taken.
+4. Commit the next set only once ``STATUS.active`` shows this one in use,
+   because a later ``COMMIT`` replaces a set that still waits (*Myeik-IBC
+   interface*, section Register ring).
 
 ``STATUS.in_core`` shows that the set reached the core and ``STATUS.active``
 that it is in use. A set committed after a core reset becomes active at

@@ -187,14 +187,16 @@ A fetch unit's reads are issued only when every CTU that they touch left the
 loop-filter port at least ``FS_VISIBLE`` core cycles earlier: a CTU has left
 when the last beat of its last fetch unit is taken. The SoC must make a loop
 filter's unfiltered write visible to reads within that time. Reads of one unit
-may go out in any order and may run ahead of the loop-filter port by up to 5
-fetch units.
+may go out in any order. A unit's first read can go out while ``lf_data``
+still holds a unit up to 11 fetch units earlier. Of the units after the one
+on ``lf_data``, up to and including the reading unit, at most 7 have
+frame-store words.
 
 Register ring
 -------------
 
-Flits move one node per ``clk_ring`` cycle. A packet is two flits on
-consecutive valid cycles, a header then a data flit:
+Flits move one node per ``clk_ring`` cycle. A packet is two flits, a header,
+then the data flit in the next ``clk_ring`` cycle:
 
 =================  ===============================================
 header bits        field
@@ -208,8 +210,9 @@ A write or read packet addressed to this node is replaced by a response
 packet with the same node and register address, whose data flit is the
 register's value after the write or the value read. Any other packet, and any
 packet to another node, leaves unchanged. A packet leaves exactly 1 cycle
-after it arrives, so a flit in is a flit out one cycle later. Writes to
-read-only or unused addresses have no effect and read as 0.
+after it arrives, so a flit in is a flit out one cycle later. A write to a
+read-only register has no effect and is answered with its value. An unused
+address ignores writes and reads as 0.
 
 =========  ===============  =======  ====================================================
 address    name             reset    meaning
@@ -218,14 +221,14 @@ address    name             reset    meaning
 0x01       ``PIC_WIDTH``    0        samples, multiple of 8, 8 to 8192
 0x02       ``PIC_HEIGHT``   0        samples, multiple of 8, 8 to 8192
 0x03       ``STRIDE``       0        bytes per row of a plane, bits [2:0] ignored
-0x04-06    ``BASE_Y``       0        bits [15:0], [31:16], [39:32] of the Y plane base
+0x04-06    ``BASE_Y``       0        bits [15:0], [31:16], [39:32] of the Y plane base, bits [2:0] ignored
 0x07-09    ``BASE_CB``      0        as BASE_Y for Cb
 0x0A-0C    ``BASE_CR``      0        as BASE_Y for Cr
 0x0D       ``FS_VISIBLE``   512      core cycles from the loop-filter port to frame-store reads
-0x0E       ``COMMIT``       0        write: commit registers 0x01 to 0x0D as one set; read: bit 0 = set in transfer
-0x10       ``STATUS``       0        read-only flags, below
-0x11       ``BV_ERRORS``    0        read-only count of blocks that broke a vector rule (saturates)
-0x12       ``FS_ERRORS``    0        read-only count of fetch units with an error response (saturates)
+0x0E       ``COMMIT``       0        write: commit registers 0x01 to 0x0D as one set; read: bit 0 = set in transfer, bits not listed read 0
+0x10       ``STATUS``       0        read-only flags, below, bits not listed read 0
+0x11       ``BV_ERRORS``    0        read-only count of blocks that broke a vector rule, 16 bits, saturates at 0xFFFF
+0x12       ``FS_ERRORS``    0        read-only count of fetch units with an error response, 16 bits, saturates at 0xFFFF
 =========  ===============  =======  ====================================================
 
 =====  ===================  =========================================================
@@ -233,20 +236,30 @@ bit    STATUS flag          set when
 =====  ===================  =========================================================
 0      ``committed``        the ring holds a committed set
 1      ``in_core``          the last committed set reached the core
-2      ``active``           that set is the one in use
+2      ``active``           that set is in use, shown only once the core has applied it
 3      ``bv_error``         a copy command broke a vector rule
 4      ``fs_error``         a frame-store read returned SLVERR or DECERR
 5      ``bad_command``      a command was dropped
 6      ``align_error``      ``div_align`` came out of phase after reset
 =====  ===================  =========================================================
 
-Writes to registers 0x01 to 0x0D change only the ring's staging copy. A write
-to ``COMMIT`` copies the staging set into the committed set and sends it to
-the core, where it waits. The core applies a waiting set at the next picture
-start, after every fetch of the earlier picture has completed, or at once when
-the core holds no set (after ``rst_core_n``). Staging writes during a transfer
-do not disturb it. A second commit while one is in transfer is sent once the
-first has arrived. The flags and counts are read from a copy that the core
+Writes to registers 0x01 to 0x0D change only the ring's staging copy. They
+read back as written, ``PIC_WIDTH`` and ``PIC_HEIGHT`` with 14 bits and the
+[39:32] registers with 8 bits. A write to ``COMMIT`` copies the staging set
+into the committed set and sends it to the core, where it waits. A later
+``COMMIT`` replaces a set that still waits. Commit the next set only once
+``STATUS.active`` shows this one in use. The core applies a waiting set at the
+next picture start, once the earlier picture's last loop-filter beat has been
+taken, or at once when the core holds no set (after ``rst_core_n``). A picture
+start sent before ``STATUS.in_core`` reads 1 can take effect before the set
+arrives and then uses the earlier set. Staging writes during a transfer do not
+disturb it. A second commit while one is in transfer is sent once the first
+has arrived.
+
+A copy that breaks a rule is flagged and counted no later than its first
+loop-filter beat, a dropped command no later than the first loop-filter beat
+of the next unit, and a fetch unit with a read error no later than its last
+loop-filter beat. The flags and counts are read from a copy that the core
 sends to the ring every few ring cycles, so they trail the core by up to 8 ring
 cycles. They are cleared only by ``rst_core_n``.
 

@@ -201,17 +201,17 @@ every region of every decoded CTU, since a reference to a region that nothing
 writes would wait at issue forever.
 
 A picture start clears the CTU tracking, the covered map and the slice's
-first CTU. The intake then holds further commands until the core has
-finished every fetch of the earlier picture and has taken any waiting
-configuration set, so the intake and the core change sets at the same
-command. A slice start sets the first CTU of the slice, and rule 4 rejects a
-reference whose top-left CTU is below it. The top-left CTU is the lowest CTU
-address that the reference touches in raster order, so this one check covers
-the whole reference. It also keeps references away from the CTUs of a slice
-that the decoder skipped, which were never written. The intake does not
-check that a slice start is not lower than the last block's CTU. A lower
-value only lets rule 4 pass more references, which rules 3 and 5 still keep
-on decoded samples.
+first CTU. After a picture start the intake takes up to two more commands
+into its buffer and passes none on until the core has taken the earlier
+picture's last loop-filter beat and applied any waiting set, so the intake
+and the core change sets at the same command. A slice start sets the first
+CTU of the slice, and rule 4 rejects a reference whose top-left CTU is below
+it. The top-left CTU is the lowest CTU address that the reference touches in
+raster order, so this one check covers the whole reference. It also keeps
+references away from the CTUs of a slice that the decoder skipped, which
+were never written. The intake does not check that a slice start is not
+lower than the last block's CTU. A lower value only lets rule 4 pass more
+references, which rules 3 and 5 still keep on decoded samples.
 
 Dropped commands (reserved kinds and markers, and blocks that leave the
 picture, cross a CTU boundary or go back in CTU order) cover nothing. The
@@ -397,15 +397,15 @@ a mixed set. A later set replaces a waiting one. When the core holds neither
 an active nor a waiting set it raises a level that asks the ring for its
 committed set, and the ring sends it again whenever it holds one.
 
-A waiting set becomes active at the next picture start, once every fetch of
-the earlier picture has finished, because every unit in flight uses the
-active set and it must not change under them. The core applies it in the
-same cycle for the intake, the sequencer and the frame-store path. ``STATUS``
-shows the set's progress: ``committed`` when the ring holds it, ``in_core``
-once it reached the waiting copy and ``active`` once it is in use. While the
-core holds no active set ``cmd_ready`` stays low. The flags and counts are
-kept in the core domain and copied to the ring over a second toggle
-handshake, each time the ring has taken the previous copy.
+A waiting set becomes active at the next picture start, once the earlier
+picture's last loop-filter beat has been taken, because every unit in flight
+uses the active set and it must not change under them. The core applies it
+in the same cycle for the intake, the sequencer and the frame-store path.
+``STATUS`` shows the set's progress: ``committed`` when the ring holds it,
+``in_core`` once it reached the waiting copy and ``active`` once it is in
+use. While the core holds no active set ``cmd_ready`` stays low. The flags
+and counts are kept in the core domain and copied to the ring over a second
+toggle handshake, each time the ring has taken the previous copy.
 
 
 Residual and loop-filter beats
