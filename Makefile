@@ -212,7 +212,7 @@ picture:
 	  -r flow/scripts/layout_image.py
 
 # Function: testbench, coverage and mutants on the RTL, and the reference model's own test
-.PHONY: bench model model-test ci ci-flow ci-early ci-floorplan check-own check-own-catches clock-reports check-clock-tree \
+.PHONY: bench model model-test ci ci-flow ci-early ci-floorplan ci-grid ci-grid-catches check-own check-own-catches clock-reports check-clock-tree \
 	crossing-table check-slvt check-utilization check-xprop check-scan signoff power-sources \
 	check-power-sources check-power-sources-catches
 
@@ -287,8 +287,16 @@ ci-early:
 ci-floorplan:
 	openroad -python -exit scripts/check_floorplan.py $(GLOBAL_PLACED) flow/config.mk --global-placement
 
+# Supply connectivity of the floorplan, and the same check on a copy with one bank cut off VDD
+ci-grid:
+	GRID_DB=$(FLOORPLAN) openroad -exit -no_splash scripts/grid_check.tcl
+
+ci-grid-catches:
+	mkdir -p $(CATCH)
+	! GRID_DB=$(FLOORPLAN) GRID_BREAK=1 openroad -exit -no_splash scripts/grid_check.tcl > $(CATCH)/grid_broken.log 2>&1 && grep -q "Unconnected instance u_core.u_bank_ctrl.g_bank.*u_macro/VDD" $(CATCH)/grid_broken.log && grep -q "PSM-0069" $(CATCH)/grid_broken.log
+
 ci-flow: global-place
-	$(MAKE) ci-early ci-floorplan
+	$(MAKE) ci-early ci-floorplan ci-grid ci-grid-catches
 
 ci:
 	scripts/ci_steps.sh

@@ -33,12 +33,14 @@ if [ "$(cut -d' ' -f1 build/ci/global-place.rc)" = 0 ]; then
   step early make ci-early &
   early=$!
   step floorplan make ci-floorplan
+  step grid make ci-grid
+  step grid-catch make ci-grid-catches
   wait "$early"
 else
-  echo "1 0" > build/ci/early.rc
-  echo "not run: global placement failed" > build/ci/early.log
-  echo "1 0" > build/ci/floorplan.rc
-  echo "not run: global placement failed" > build/ci/floorplan.log
+  for name in early floorplan grid grid-catch; do
+    echo "1 0" > "build/ci/$name.rc"
+    echo "not run: global placement failed" > "build/ci/$name.log"
+  done
 fi
 wait "$function_group"
 
@@ -46,7 +48,7 @@ wait "$function_group"
 passed=0
 failed=0
 failures=()
-for name in model-test own-catches xprop function global-place early floorplan; do
+for name in model-test own-catches xprop function global-place early floorplan grid grid-catch; do
   read -r code seconds < "build/ci/$name.rc" 2>/dev/null || { code=1; seconds=0; }
   if [ "$code" = 0 ]; then
     passed=$((passed + 1))
@@ -59,8 +61,8 @@ for name in model-test own-catches xprop function global-place early floorplan; 
   fi
 done
 
-grep -h "^SIGNOFF\|^ *PASS\|^ *FAIL\|^ *OPEN\|failed, .* not checked\|^--" \
-  build/ci/function.log build/ci/early.log build/ci/floorplan.log 2>/dev/null | sed 's/^/   /'
+grep -h "^SIGNOFF\|^GRID\|^ *PASS\|^ *FAIL\|^ *OPEN\|failed, .* not checked\|^--" \
+  build/ci/function.log build/ci/early.log build/ci/floorplan.log build/ci/grid.log 2>/dev/null | sed 's/^/   /'
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi
