@@ -216,6 +216,8 @@
   longint residual_taken = 0;
   longint commands_taken = 0;
   longint lf_beats = 0;
+  longint lf_last_edge = -1;
+  longint picture_start_edge = -1;
   bit lf_waiting = 1'b0;
   logic [383:0] lf_waiting_data;
   expect_t lf_unit_beats [$];
@@ -337,6 +339,8 @@
         error("bench: a command was taken that the bench did not offer");
       end else begin
         entry = command_queue.pop_front();
+        if (entry.word[63:60] == 4'b1000)
+          picture_start_edge = edge_index;
         residual_allowed += longint'(entry.beats);
         commands_taken++;
       end
@@ -489,6 +493,7 @@
         end
       end
       lf_beats++;
+      lf_last_edge = edge_index;
     end
     lf_waiting = lf_valid === 1'b1 && !lf_ready;
     lf_waiting_data = lf_data;

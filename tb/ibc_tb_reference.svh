@@ -53,6 +53,8 @@
   logic [63:0] covered = '0;
   logic [63:0] covered_previous = '0;
   logic [7:0] picture [0:2][0:MAX_HEIGHT-1][0:MAX_WIDTH-1];
+  // Samples outside that array, for pictures of up to 8192 samples a side, kept sparsely
+  logic [7:0] picture_far [longint];
 
   // Flags and counts the core should report
   int ref_bv_errors = 0;
@@ -126,6 +128,25 @@
     logic [39:0] folded;
     folded = address ^ (address >> 8) ^ (address >> 16) ^ (address >> 24) ^ (address >> 32);
     return folded[7:0] ^ 8'hA5;
+  endfunction
+
+  function automatic longint far_key(int component, int x, int y);
+    return (longint'(component) << 32) | (longint'(y) << 16) | longint'(x);
+  endfunction
+
+  function automatic logic [7:0] picture_sample(int component, int x, int y);
+    if (x < MAX_WIDTH && y < MAX_HEIGHT)
+      return picture[component][y][x];
+    if (picture_far.exists(far_key(component, x, y)))
+      return picture_far[far_key(component, x, y)];
+    return 8'hxx;
+  endfunction
+
+  function automatic void picture_write(int component, int x, int y, logic [7:0] value);
+    if (x < MAX_WIDTH && y < MAX_HEIGHT)
+      picture[component][y][x] = value;
+    else
+      picture_far[far_key(component, x, y)] = value;
   endfunction
 
   function automatic int clip(int value);
@@ -329,7 +350,7 @@
           end
           unit_remote |= remote_first | remote_second;
           for (int sample = 0; sample < line_samples; sample++) begin
-            value = int'(picture[component][row][xr + sample]);
+            value = int'(picture_sample(component, xr + sample, row));
             if ((((xr + sample) & ~7) == first_word) ? remote_first : remote_second) begin
               sample_address = fs_address(active_config, component, xr + sample, row);
               if (poisoned.exists(longint'(sample_address & ~40'h7))) begin
@@ -352,7 +373,7 @@
               value = clip(prediction[component][2 * beat + half][sample]
                            + int'($signed(residual[(component * 16 + half * 8 + sample) * 9 +: 9])));
               entry.data[(component * 16 + half * 8 + sample) * 8 +: 8] = 8'(value);
-              picture[component][unit_y + 2 * beat + half][unit_x + sample] = 8'(value);
+              picture_write(component, unit_x + sample, unit_y + 2 * beat + half, 8'(value));
             end
         entry.serial = 32'(expect_sequence);
         entry.picture = 16'(picture_id);

@@ -334,6 +334,29 @@
     core_receives_set();
   endtask
 
+  // COMMIT, then after gap idle cycles reads of one register back to back, a read packet every 2 ring
+  // cycles. burst_values holds the value of each read, in order.
+  logic [15:0] burst_values [$];
+
+  task automatic commit_and_read_now(int register, int reads, int gap);
+    longint limit;
+    ring_flush_now();
+    ring_write(REG_COMMIT, 16'd1);
+    ring_gap(gap);
+    for (int index = 0; index < reads; index++)
+      ring_post(2, 1, register, 16'(random32()));
+    limit = ring_cycle + 40 + 3 * longint'(ring_transmit.size());
+    while (ring_responses.size() < ring_pending && ring_cycle < limit)
+      @(posedge clk_ring);
+    if (ring_responses.size() < ring_pending)
+      error($sformatf("ring: %0d responses of %0d came back", ring_responses.size(), ring_pending));
+    burst_values.delete();
+    for (int index = 1; index < ring_responses.size(); index++)
+      burst_values.push_back(ring_responses[index]);
+    ring_responses.delete();
+    ring_pending = 0;
+  endtask
+
   // Timed operations run in one process of their own, for the same reason as the reference requests
   typedef struct packed {
     logic [3:0] operation;
@@ -350,6 +373,7 @@
   localparam logic [3:0] TIMED_CONFIG_BITS = 4'd4;
   localparam logic [3:0] TIMED_SET_IN_CORE = 4'd5;
   localparam logic [3:0] TIMED_DRAIN = 4'd6;
+  localparam logic [3:0] TIMED_COMMIT_READS = 4'd7;
 
   timed_t timed_requests [$];
   string timed_wheres [$];
@@ -374,6 +398,8 @@
         TIMED_STATUS: check_status_now(where);
         TIMED_CONFIG_BITS: check_config_bits_now(where, request.expected, request.mask);
         TIMED_SET_IN_CORE: wait_set_in_core_now();
+        TIMED_COMMIT_READS: commit_and_read_now(int'(request.argument[15:8]), int'(request.argument[7:0]),
+                                                int'(request.expected));
         default: drain_now(where, int'(request.argument) * 1000);
       endcase
       timed_done++;
@@ -416,6 +442,10 @@
 
   task automatic wait_set_in_core();
     post_timed(TIMED_SET_IN_CORE, "");
+  endtask
+
+  task automatic commit_and_read(int register, int reads, int gap = 0);
+    post_timed(TIMED_COMMIT_READS, "", {8'(register), 8'(reads)}, '0, 3'(gap));
   endtask
 
   task automatic drain(string where, int limit = 60000);

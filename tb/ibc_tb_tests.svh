@@ -104,7 +104,8 @@
     check_status("window_edge");
   endtask
 
-  // The last block of a narrow CTU row read by the next row, from the banks or the frame store
+  // The last block of a narrow CTU row read by the next row, from the banks or the frame store, then the
+  // tracker's queue and the cost of FS_VISIBLE to frame-store copies (visibility_queue, visibility_rate)
   task automatic test_visibility();
     config_t configuration;
     configuration = make_config(64, 256, 64, 40'h00_0D00_0000, 40'h00_0E00_0000, 40'h00_0F00_0000, 512);
@@ -131,9 +132,11 @@
              reads_issued, closest_read);
     check_status("visibility");
     test_visibility_queue();
+    test_visibility_rate();
   endtask
 
-  // Each vector rule broken, bad commands, external blocks and a lost slice
+  // Each vector rule broken, bad commands, external blocks and a lost slice, then rule 4 with CTU rows and
+  // columns of 64 or more (slice_ctu)
   task automatic test_illegal();
     config_t configuration;
     configuration = make_config(200, 104, 200, 40'h00_2000_0000, 40'h00_2100_0000, 40'h00_2200_0000, 100);
@@ -199,6 +202,7 @@
     drain("illegal picture 2");
     $display("illegal: %0d blocks broke a rule, %0d commands dropped", broken_blocks, dropped_commands);
     check_status("illegal picture 2");
+    test_slice_ctu();
   endtask
 
   // Gaps on every input and stalls of the loop filter
@@ -236,7 +240,8 @@
   endtask
 
 
-  // Register access, commits, a set applied at the next picture start, and the ring reset alone
+  // Register access, commits, a set applied at the next picture start, and the ring reset alone, then
+  // STATUS read back to back after each COMMIT (commit_status)
   task automatic test_ring();
     config_t set_a;
     config_t set_b;
@@ -354,6 +359,7 @@
     drain("ring after a div_align out of phase");
     lf_stall_percent = 0;
     check_status("after a div_align out of phase");
+    test_commit_status();
   endtask
 
   // The reference model's cases, compared with the model's checksums and with the bench's own reference
@@ -436,6 +442,9 @@
       "reset_minimum": test_reset_minimum();
       "model_cases": test_model_cases();
       "visibility_queue": test_visibility_queue();
+      "visibility_rate": test_visibility_rate();
+      "slice_ctu": test_slice_ctu();
+      "commit_status": test_commit_status();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     drain("end of run");
