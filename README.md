@@ -199,7 +199,12 @@ estimate, and it stays well under the ceiling of 100,000 cells.
 
 The RTL is frozen at `fd3f8d7`. From there on an RTL change needs a reason
 from a report, a review or a failing test, written in its commit and in
-`runs/`. At freeze the synthesized netlist has 67,018 cells and 19,244 um2
+`runs/`. `4cb1440` mends three defects found that way, each with a test
+in the testbench that fails without the mend (`runs/r21_rtl_defects_f8.rst`):
+rule 4 took CTU rows and columns of 64 and more as negative, the
+frame-store visibility tracker stalled every later frame-store unit of a
+picture once a CTU had left the port before the next CTU began, and
+`STATUS.active` could read 1 after a `COMMIT` before the set was in use. At freeze the synthesized netlist has 67,018 cells and 19,244 um2
 (Yosys); the floorplan reads 10,438 um2 of cells and 8,989 um2 of macros,
 54.00% of the core. After release run F2 the loop-filter port registers lost
 their clock gate in synthesis (`flow/scripts/synth.tcl`, same RTL): 68,133
@@ -369,7 +374,7 @@ docutils, and `rumur` for the Murphi models. `build/` holds every result.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs packages, then `make ci` |
-| `make ci` | the flow through global placement with `signoff --early` and the floorplan check on that database, and beside it the model test, own checks against their bad cases, four-state simulation and `signoff` lock, design, bench, coverage and mutants |
+| `make ci` | the flow through global placement with `signoff --early` and the floorplan check on that database, the supply check of the floorplan (`check_power_grid` on VDD and VSS) and its bad case, and beside them the model test, own checks against their bad cases, four-state simulation and `signoff` lock, design, bench, coverage and mutants |
 | `make bench` | the testbench through `signoff` |
 | `make model` | the Murphi models and their wrong variants (outside CI) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final` | flow stages, with the own steps after the tree and after global routing (fast-corner hold repair, `scan_out` gates) |
