@@ -324,6 +324,64 @@ if {[llength $unguided] && $incremental_grt} {
 if {[llength $unguided]} {
   error "eco_route: [llength $unguided] nets have no guide in the database: [lrange $unguided 0 19]"
 }
+
+# Changed nets with a new guide on M1 to M4 in a global-routing cell that a macro partly covers
+# also get a box over their pins on every routing layer up to MAX_ROUTING_LAYER, as in
+# eco_route_fix.tcl. The incremental global route led F7a's net _004793_ up an M3 column that
+# bank 7 covers but for 0.15 um, and the route ended there with one M2 spacing violation
+# against the bank; the box lets the router pass over the bank above M4.
+if {$incremental_grt && (![info exists ::env(MYEIK_ECO_EDGE_BOXES)] || $::env(MYEIK_ECO_EDGE_BOXES))} {
+  set tech [ord::get_db_tech]
+  set die [$block getDieArea]
+  set gcell 570
+  set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  set box_layers {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= $top_level} {
+      lappend box_layers $layer
+    }
+  }
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macro_boxes [$inst getBBox]
+    }
+  }
+  set edge_nets 0
+  dict for {name net} $touched {
+    set at_edge 0
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getRoutingLevel] > 4} {
+        continue
+      }
+      set rect [$guide getBox]
+      foreach macro $macro_boxes {
+        if {[$rect xMax] > [$macro xMin] && [$rect xMin] < [$macro xMax]
+            && [$rect yMax] > [$macro yMin] && [$rect yMin] < [$macro yMax]} {
+          set at_edge 1
+          break
+        }
+      }
+      if {$at_edge} {
+        break
+      }
+    }
+    if {!$at_edge || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    lassign [eco_net_box $net] x0 y0 x1 y1
+    set x0 [expr {max([$die xMin], ($x0 / $gcell - 1) * $gcell)}]
+    set y0 [expr {max([$die yMin], ($y0 / $gcell - 1) * $gcell)}]
+    set x1 [expr {min([$die xMax], ($x1 / $gcell + 2) * $gcell)}]
+    set y1 [expr {min([$die yMax], ($y1 / $gcell + 2) * $gcell)}]
+    foreach layer $box_layers {
+      odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+    incr edge_nets
+  }
+  puts "eco: $edge_nets changed nets with a guide beside a macro got boxes over their pins on\
+    [llength $box_layers] layers"
+}
 puts "eco: every net of two pins or more has guides in the database"
 
 # Detailed routing, its judgement, fill and write-back (shared with eco_route_fix.tcl)
