@@ -46,7 +46,10 @@ set changed_spef $::env(RESULTS_DIR)/${eco_stem}_changed.spef
 estimate_parasitics -placement -spef_file $estimate_spef
 set others [eco_filter_spef $estimate_spef $changed $changed_spef 1]
 read_spef $spef
-read_spef $changed_spef
+# With no changed net the filtered SPEF has a name map and no net, which read_spef rejects.
+if {[llength $changed]} {
+  read_spef $changed_spef
+}
 puts "eco: the changed nets' placement estimate read after the SPEF ($others other nets left out of it)"
 
 # Constraints of the mode, counted from the built tree
