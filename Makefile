@@ -113,6 +113,7 @@ MYEIK_ECO_ROUTE_MODES ?= guides all
 route: grt
 	$(ORFS) route
 	$(MAKE) $(ECO)
+	$(MAKE) $(TRIM)
 
 # Last step of the ECO: threshold-voltage swaps on the routed database, which need no routing
 # (eco_vt.tcl). The slow sessions record each cell's setup slack for the hold sessions.
@@ -182,6 +183,33 @@ $(ECO): $(LOGS)/5_3_fillcell.log $(ECO_SCRIPTS)
 	$(call eco_step,$(VT_STEP) CORNERS=typ ECO_SDC=$(SHIFT_SDC) VT_ACTION=hold VT_INPUT=5_5_vt.odb RUN_LOG_NAME_STEM=5_5_vt_typ_shift)
 	cp $(RESULTS)/5_5_vt.odb $(RESULTS)/5_route.odb
 	mv $@.ok $@ && touch $@
+
+# Trim after the ECO: threshold-voltage swaps for the last port-skew, slew and setup misses at SS
+# on the ECO's final database (eco_trim.tcl), then the other corners and modes timed for the log.
+# Release run F8 ended its ECO with setup -0.9 ps on one loop-filter port register, one pin 2.9 ps
+# over the slew limit and four port registers 52.7 ps past the mean clock arrival at sign-off.
+TRIM = $(RESULTS)/5_6_trim.done
+MYEIK_TRIM_SKEW_TARGET ?= 42
+TRIM_SPEF = $(abspath $(RESULTS))/5_6_trim.spef
+TRIM_REPORT = RUN_SCRIPT=flow/scripts/eco_vt.tcl VT_ACTION=report VT_INPUT=5_6_trim.odb VT_SPEF=$(TRIM_SPEF) \
+	VT_OUTPUT=5_6_trim.odb
+
+define trim_step
+	rm -f $(TRIM).ok
+	$(ORFS) run ECO_DONE_FILE=$(abspath $(TRIM)).ok MYEIK_TRIM_SKEW_TARGET=$(MYEIK_TRIM_SKEW_TARGET) $(1)
+	test -f $(TRIM).ok
+endef
+
+$(TRIM): $(ECO) flow/scripts/eco_trim.tcl
+	rm -f $@
+	$(call trim_step,RUN_SCRIPT=flow/scripts/eco_extract.tcl ECO_STEM=5_6_trim ECO_SOURCE=5_route.odb RUN_LOG_NAME_STEM=5_6_trim_extract)
+	$(call trim_step,RUN_SCRIPT=flow/scripts/eco_trim.tcl CORNERS=slow ECO_SDC=$(FUNC_SDC) TRIM_INPUT=5_route.odb TRIM_SPEF=$(TRIM_SPEF) TRIM_OUTPUT=5_6_trim.odb RUN_LOG_NAME_STEM=5_6_trim)
+	$(call trim_step,$(TRIM_REPORT) CORNERS=slow ECO_SDC=$(SHIFT_SDC) RUN_LOG_NAME_STEM=5_6_trim_slow_shift)
+	$(call trim_step,$(TRIM_REPORT) CORNERS=fast ECO_SDC=$(FUNC_SDC) RUN_LOG_NAME_STEM=5_6_trim_fast)
+	$(call trim_step,$(TRIM_REPORT) CORNERS=fast ECO_SDC=$(SHIFT_SDC) RUN_LOG_NAME_STEM=5_6_trim_fast_shift)
+	$(call trim_step,$(TRIM_REPORT) CORNERS=typ ECO_SDC=$(FUNC_SDC) RUN_LOG_NAME_STEM=5_6_trim_typ)
+	cp $(RESULTS)/5_6_trim.odb $(RESULTS)/5_route.odb
+	touch $@
 
 final: route
 	$(ORFS) finish
