@@ -84,3 +84,86 @@ floorplan (``-floorplanning``: macros, taps and the grid) in CI after global
 placement. Its bad case removes every VDD shape over the first bank (446 on
 F8's floorplan) and must stop with PSM-0039 on the bank's VDD pin and
 PSM-0069, which it does.
+
+Release run F8
+--------------
+
+``make signoff NUM_CORES=14`` in a clean clone of ``4cb1440`` with an
+empty build folder, started 06:26. The clone was fast-forwarded four times,
+each time by commits that change no input of a stage already built:
+to ``d0be65f`` during global routing (edge boxes in the ECO route, CI
+targets, testbench, documents), to ``48f3957`` after the first ECO session
+stopped on an empty SPEF of changed nets (STA-1670; the route stage's own
+detailed route was kept and the ECO restarted from its extraction), to
+``41e34fb`` during ``finish`` (the pending list emptied), and to ``1261d95``
+after the sign-off below, for the trim stage (see the end).
+
+==========================  ===============================================  ========
+stage                       result                                           time
+==========================  ===============================================  ========
+synthesis                   67,989 cells, 19,336 um2                         2 min
+floorplan to placement      die 244.442 x 152.675 um, as fixed               9 min
+clock tree, fast hold       ``4_1_cts`` and both modes' hold sessions        7 min
+global route, hold, gates   no overflow, 28.26% of capacity, 938,184 um      20 min
+detailed route              37,199, 4,893, 3,200, 293, 79, 0 violations      50 min
+ECO sessions                SS: setup -35.7 ps on 70 endpoints and 418       25 min
+                            slew pins before, 24 port-register clock
+                            buffers; last SS session +1.6 ps on estimates
+ECO route (``guides``)      890 new cells, 1,709 nets with new guides, 421   61 min
+                            boxes for unguided nets, 39 edge boxes;
+                            37,917 down to 0 violations in 12 iterations,
+                            no repair session
+threshold-voltage step      37 cells faster at SS (-5.9 to -0.9 ps), no      10 min
+                            hold swap needed
+``finish``                  GDS at 10:15:54                                  6 min
+==========================  ===============================================  ========
+
+Sign-off (``signoff run --record``, recording ``runs/signoff.csv``):
+**SIGNOFF FAIL myeik_ibc: 25 passed; failed: clocks; open: slack,
+electrical**. The run read the pending list of release run F7, whose two
+whole-check rows made slack and electrical read open; with the list of
+``41e34fb`` they fail. What misses, all at SS:
+
+=====================================  ==========================================================
+item                                   figure
+=====================================  ==========================================================
+``slack:setup/func/SS``                -0.9 ps, ``lf_ready`` to ``u_lf_out.lf_data[31]``, 1 of
+                                       46,220 endpoints; the capture register sits behind its own
+                                       ECO clock buffer (BUFx2 RVT), every data cell is SLVT
+``electrical:slew/func/SS``,           one pin, ``_102581_/A``, 322.9 ps (320), on a 69 um net
+``electrical:slew/shift/SS``           driven by ``_098435_`` (OA21x2 RVT)
+``clocks:port_skew/func/SS/clk_core``  52.7 ps (50) at ``u_lf_out.lf_data[192]``, 4 of 843 port
+                                       registers, behind two of the ECO's clock buffers
+=====================================  ==========================================================
+
+Everything else passed: setup at TT (+103.1 ps) and FF, hold at every
+corner in both modes (worst +8.0 ps at FF), clock slew 57.6 ps at TT, port
+skew at TT (47.7 ps) and FF (45.8 ps), routing, drc, lvs, IR drop (VDD
+1.39%, VSS 2.60%), power 96.25 mW, gatesim (24 of 24, the new tests among
+them), mutants (29 of 30, 19 of 20 control), coverage (99.85% of lines,
+99.81% of branches) and equivalence. Coverage no longer reaches the
+tracker's full-queue branch (``ibc_block_seq.sv`` lines 483 and 484), since
+entries now start at once and the bench never fills all four; no test
+drives that branch now, which is a gap of the testbench.
+
+The own checks: clock tree FAIL with six misses (clk_core insertion
+405.5 ps against 350 at ``lf_data[192]``, an ECO clock buffer's register;
+skew 110.3 ps at SS and 90.2 ps at FF, 125.4 and 113.9 ps in shift mode,
+against 80), the crossing table, SLVT share, utilization, four-state
+simulation and scan shift passed; ``make views`` passed.
+
+Trim stage
+----------
+
+The three misses are small and lie on cells whose threshold voltage can
+change with no wire. A probe on F8's final database with sign-off's own
+parasitics swapped four cells: the two clock buffers of the late port
+registers to SLVT (52.7 to 40.0 ps past the mean), ``_098435_`` to SLVT
+(no slew pin over), and the leaf buffer ahead of ``lf_data[31]``'s own
+clock buffer from SLVT to LVT (setup -0.9 to +5.1 ps). Hold then read
++9.2 ps at FF and +19.6 ps at TT, and port skew 40.1 and 39.5 ps. The
+stage ``flow/scripts/eco_trim.tcl`` (``1261d95``) makes such swaps by rule
+on the flow's extraction, and on F8's database it swapped 19 cells and
+ended with no setup, hold or slew violation at SS and at the other corners
+and modes that it timed. Sign-off of the trimmed layout had not ended when
+this record was written, so the figures above stand for F8.

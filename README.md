@@ -12,101 +12,76 @@ block is one flat level, `myeik_ibc`, in ASAP7 at a 1.0 GHz core clock, with
 
 The picture is release run F7's final layout, the layout of release 1.0
 (banks in orange, cells in blue, M7 wires and supply straps in red).
-**The block is not signed off**: release 1.0 stands with the misses listed
-below.
+**The block is not signed off.**
 
-Release run F7 (`runs/r18_release_f7.rst`) is `make signoff
-NUM_CORES=14` in a clean clone of `35eb854`, started with an empty build
-folder and left alone to its end. It reproduced F6's stages up to
-detailed routing, and its ECO stage (every net routed again on kept
-guides, wide changed nets split, setup repaired to a 30 ps margin on
-estimated wires) reached GDS with no router violation. Its whole
-`signoff` run (recording `runs/signoff.csv`): **SIGNOFF OPEN myeik_ibc
-(not signed off): 26 passed; open: slack, electrical**. Clocks passed
-(clock slew 50.7 ps, port skew 48.6 ps), with routing, drc, lvs, ir, the
-testbench on the RTL and both netlists, coverage, mutants, equivalence and
-crossings. Setup misses by 66.2 ps at SS on 60 loop-filter port registers
-behind `lf_ready`, hold by 2.4 ps at FF on two SRAM write-data inputs, and
-data slew by 12 ps on 52 pins of one net at FF; SS and TT have no slew
-pin over. Both open checks stand in `signoff/pending` with F7's figures.
-`signoff run --release` on F7's layout: see *Release*. The own clock
-check misses its clk_core targets (insertion 432.4 ps, skew 134.3 ps).
+Release run F8 (`runs/r21_rtl_defects_f8.rst`) is `make signoff
+NUM_CORES=14` of `4cb1440`, the RTL with three defects mended (see *RTL
+freeze*), in a clean clone with an empty build folder. It reached GDS with
+no router violation, and its whole `signoff` run (recording
+`runs/signoff.csv`) ended **SIGNOFF FAIL (25 passed; failed: clocks; open:
+slack, electrical)**. Three items miss, all at SS and each by under 3 ps:
+setup -0.9 ps on one loop-filter port register behind `lf_ready`, one
+data pin at 322.9 ps of slew (320), and port skew 52.7 ps (50) on four
+port registers behind the ECO's clock buffers. Hold is met at every
+corner in both modes (worst +8.0 ps at FF); routing, drc, lvs, IR drop,
+power, the testbench on the RTL and both netlists, coverage, mutants and
+equivalence pass. The three misses stand in `signoff/pending`, each keyed
+to its item. The trim stage (`1261d95`, `flow/scripts/eco_trim.tcl`)
+makes threshold-voltage swaps that need no routing for exactly these
+misses; on F8's database it left no setup, hold or slew violation on the
+flow's extraction, and the same swaps met all three in a probe with
+sign-off's parasitics, but no sign-off run has judged a trimmed layout
+yet. The own clock check still misses its clk_core targets (insertion
+405.5 ps, skew 110.3 ps at SS).
 
-The best setup figure so far is trial F6c's (`runs/r17_eco_route_guides.rst`,
--24.8 ps with hold met, on a copy of F6's database, not a `make signoff`
-run). F7's setup margin made the ECO's repair add buffer stages to
-`lf_ready`'s tree that its placement estimates counted as a gain and
-extraction did not (r18).
-
-Since release 1.0 the ECO stage (`b64ffa4`, `runs/r19_eco_skew_vt.rst`)
-gives port registers whose input paths miss setup a later clock, splits
-wide nets near the slew limit at the hold corners, repairs setup to zero
-again, and ends with threshold-voltage swaps on the routed database. Two
-trials on copies of F7's build, neither a `make signoff` run: F7v, the
-swap step alone on F7's layout with the whole `signoff` run, met hold at
-every corner and mode (worst +0.5 ps at FF) and took setup to -55.1 ps
-on 41 endpoints, with the same 52 slew pins at FF (SIGNOFF OPEN, 27
-passed; open: slack, electrical); F7a, the whole changed stage on F7's
-routed database before its ECO, met setup (+1.8 ps) and hold on its
-sessions' estimates, but its detailed route ended with one M2 spacing
-violation after its last iteration, so it has no layout.
-
-Trial F7b (`runs/r20_eco_route_fix.rst`) routed F7a's repaired database
-again, repaired that one violation in place (`flow/scripts/eco_route_fix.tcl`,
-since `30825e4`), ran the threshold-voltage step and the whole `signoff`
-run: **setup and hold met at every corner in both modes** (worst setup
-+1.5 ps at SS on `lf_ready`'s port registers, worst hold +1.2 ps at FF),
-the first layout of this block with no timing miss at sign-off. It ended
-SIGNOFF FAIL (26 passed; failed: slack, record; open: electrical): `slack`
-and `record` fail only because the trial beats F7's figures, which
-`signoff/pending` and `runs/signoff.csv` hold, and data slew stays over
-320 ps on 8 pins at SS and 13 at FF, all clock-gate test-enable inputs on
-two nets, which `443d09f` now splits. A trial is not a `make signoff` run,
-and none of `b64ffa4` or later has ended yet: the figures below are F7's.
+Figures in this README are F8's where the table says F8, and release run
+F7's (`runs/r18_release_f7.rst`, the RTL before `4cb1440`) where it says
+F7. Trials F7a and F7b on F7's build are in r19 and r20.
 
 ## Targets and results
 
-Figures are release run F7's final layout (F7 below), from its whole
-`signoff` run and from the own checks on its final database
-(`runs/r18_release_f7.rst`); F6's are in `runs/r16_release_f6.rst` and the
-trials F6c to F6f in r17 and r18. Runs are listed in
-[runs/table.rst](runs/table.rst). The design is one flat level, so the flat
-timing of the whole block is the level's own.
+Figures are release run F8's (`runs/r21_rtl_defects_f8.rst`): its whole
+`signoff` run and the own checks on its final database, before the trim
+stage. Where a row names F7, the figure is release run F7's
+(`runs/r18_release_f7.rst`) and F8's own check passed without the figure
+being copied here. Runs are listed in [runs/table.rst](runs/table.rst).
+The design is one flat level, so the flat timing of the whole block is the
+level's own.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| sustained bank workload | 6.0 cycles per 8x8 block | 5.982 | F7 sign-off (`bench`, `goals`) | met |
-| dependent chain | 16 cycles per block | 11.968 | F7 sign-off (`bench`) | met |
-| testbench on the RTL | 12 runs pass | 16 of 16 items | F7 sign-off (`bench`) | met |
-| testbench on the synthesized and final netlists | 12 runs pass from every start | 24 of 24 items pass, the reset tests among them | F7 sign-off (`gatesim`) | met |
-| coverage | 90% lines and branches | 100% of lines and branches | F7 sign-off (`coverage`) | met |
-| mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 19 of 20 control (95%); survivors 6 and 101 equivalent (r09) | F7 sign-off (`mutants`) | met |
-| equivalence, RTL to final netlist | equal | passed | F7 sign-off (`equiv`, `rtl`) | met |
-| crossings, structure | listed schemes, no unlisted finding | passed, 7 of 7 | F7 sign-off (`crossings`) | met |
-| cells | about 68,000 planned (corrected from 50,000), ceiling 100,000 | 67,640 synthesized; 82,460 placed cells and 14 macros | F7 sign-off (`size`, `placement`) | met |
-| outline | 1.6:1 at 54% starting utilization | die 244.442 x 152.675 um, 54.17% at the floorplan | F7, `scripts/utilization.py` | met |
-| clk_core insertion, SS | 350 ps | 432.4 ps (F6: 421.8, F3: 406) | F7, `scripts/clock_tree.tcl` | missed |
-| clk_mem, clk_cmd insertion, SS | 420 ps | 360.9 and 357.0 ps | F7, `scripts/clock_tree.tcl` | met |
-| skew within a clock | 80 ps | clk_core 134.3 ps at SS and 119.7 at FF, 146.8 in shift mode at SS; clk_mem 64.8, clk_cmd 58.8, clk_ring 35.3 | F7, `scripts/clock_tree.tcl` | clk_core missed |
-| divided clocks at crossings | within 80 ps of the core | at most 55.3 ps | F7, `scripts/clock_tree.tcl` | met |
-| crossing table | every synchronous pair within 80 ps, no negative slack | all within 80 ps; worst setup +22.7 ps (clk_core to clk_mem at SS) | F7, `doc/crossings.rst` | met |
-| setup | no negative slack | -66.2 ps at SS on 60 endpoints, the loop-filter port registers behind `lf_ready` (F6: -79.6; trial F6c: -24.8 on 22; trial F7v: -55.1 on 41; trial F7b: met, +1.5 ps) | F7 sign-off (`slack`) | missed |
-| hold and removal | no negative slack | -2.4 ps at FF on 2 SRAM write-data inputs in both modes; met at SS and TT; shift-mode hold at the ring node met (F6: -9.5 ps; trial F6c: met; trial F7v, F7's layout with threshold-voltage swaps: met, +0.5 ps; trial F7b: met, +1.2 ps) | F7 sign-off (`slack`) | missed |
-| port skew | 50 ps at port registers | 48.6 ps (clk_core at SS) | F7 sign-off (`clocks`) | met |
-| clock slew | 60 ps | 50.7 ps at TT | F7 sign-off (`clocks`) | met |
-| slew and capacitance | Liberty and SDC limits | data slew over 320 ps on 52 pins at FF, all on one net of 109 loads, worst 332 ps; none at SS or TT (F6: 203 pins at SS; trial F6c: 163; trial F7b: 8 pins at SS, 5 at TT, 13 at FF on two clock-gate test-enable nets, worst 333.8 ps) | F7 sign-off (`electrical`) | missed |
-| global routing | no overflow | 0, 28.39% of capacity (the flow's global route; the ECO routes on its guides) | F7 (r18) | met |
-| detailed routing | no violation | 0 after eight iterations of the ECO's route | F7, and sign-off (`routing`) | met |
-| DRC | no class beyond a stock block's | passed | F7 sign-off (`drc`) | met |
-| LVS | clean | passed | F7 sign-off (`lvs`) | met |
-| static IR drop | 3% per rail, SoC feed points on M7 | VDD 1.34%, VSS 2.60% | F7 sign-off (`ir`) | met |
-| power | estimate at TT with the workload's activity | 95.9 mW | F7 sign-off (`power`) | figure |
-| grid, placement, macros, parasitics, corners, size | pass | passed | F7 sign-off | met |
+| sustained bank workload | 6.0 cycles per 8x8 block | 5.982 | F8 sign-off (`bench`, `goals`) | met |
+| dependent chain | 16 cycles per block | 11.968 | F8 sign-off (`bench`) | met |
+| testbench on the RTL | 12 runs pass | 16 of 16 items, the tests of the three mended defects among them | F8 sign-off (`bench`) | met |
+| testbench on the synthesized and final netlists | 12 runs pass from every start | 24 of 24 items | F8 sign-off (`gatesim`) | met |
+| coverage | 90% lines and branches | 99.85% of lines, 99.81% of branches (the tracker's full-queue branch is not reached) | F8 sign-off (`coverage`) | met |
+| mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 19 of 20 control (95%); survivors 6 and 101 equivalent (r09) | F8 sign-off (`mutants`) | met |
+| equivalence, RTL to final netlist | equal | passed | F8 sign-off (`equiv`, `rtl`) | met |
+| crossings, structure | listed schemes, no unlisted finding | passed, 7 of 7 | F8 sign-off (`crossings`) | met |
+| cells | about 68,000 planned (corrected from 50,000), ceiling 100,000 | 67,989 synthesized; 82,992 placed cells and 14 macros | F8 sign-off (`size`, `placement`) | met |
+| outline | 1.6:1 at 54% starting utilization | die 244.442 x 152.675 um, 54.25% | F8, `scripts/utilization.py` | met |
+| clk_core insertion, SS | 350 ps | 405.5 ps at a port register behind an ECO clock buffer (F7: 432.4) | F8, `scripts/clock_tree.tcl` | missed |
+| clk_mem, clk_cmd insertion, SS | 420 ps | 340.8 and 344.7 ps | F8, `scripts/clock_tree.tcl` | met |
+| skew within a clock | 80 ps | clk_core 110.3 ps at SS and 90.2 at FF, 125.4 in shift mode at SS; clk_mem 53.3, clk_cmd 55.1 | F8, `scripts/clock_tree.tcl` | clk_core missed |
+| crossing table | every synchronous pair within 80 ps, no negative slack | passed | F8, `doc/crossings.rst` | met |
+| setup | no negative slack | -0.9 ps at SS on 1 of 46,220 endpoints (`lf_ready` to `lf_data[31]`); TT +103.1, FF +159.9 (F7: -66.2) | F8 sign-off (`slack`) | missed, pending |
+| hold and removal | no negative slack | met at every corner in both modes, worst +8.0 ps at FF (F7: -2.4) | F8 sign-off (`slack`) | met |
+| port skew | 50 ps at port registers | 52.7 ps at SS on 4 of 843 clk_core port registers; 47.7 at TT, 45.8 at FF | F8 sign-off (`clocks`) | missed, pending |
+| clock slew | 60 ps | 57.6 ps at TT | F8 sign-off (`clocks`) | met |
+| slew and capacitance | Liberty and SDC limits | one pin at 322.9 ps (320) at SS in both modes; none at TT or FF (F7: 52 pins at FF) | F8 sign-off (`electrical`) | missed, pending |
+| global routing | no overflow | 0, 28.26% of capacity | F8 (r21) | met |
+| detailed routing | no violation | 0 after twelve iterations of the ECO's route | F8, and sign-off (`routing`) | met |
+| DRC | no class beyond a stock block's | passed | F8 sign-off (`drc`) | met |
+| LVS | clean | passed | F8 sign-off (`lvs`) | met |
+| static IR drop | 3% per rail, SoC feed points on M7 | VDD 1.39%, VSS 2.60% | F8 sign-off (`ir`) | met |
+| power | estimate at TT with the workload's activity | 96.25 mW | F8 sign-off (`power`) | figure |
+| grid, placement, macros, parasitics, corners, size | pass | passed | F8 sign-off | met |
 | SLVT share | at most 25% of cells | 7.91% | F7, `scripts/slvt_share.py` | met |
-| scan chains | 16 balanced chains, shift on the final netlist | 16 chains, 21,094 flops; shift passes at 100 MHz on the final netlist | F7, `scripts/scan_shift.py` | met |
-| four-state simulation | no unknown control output after reset | none | F7, `tests/xprop/run.py` | met |
-| routing layers | signals on M1 to M7 | MAX_ROUTING_LAYER = M7 | F7 | met |
-| constraints | sdc, constrained, exceptions | passed | F7 sign-off | met |
+| scan chains | 16 balanced chains, shift on the final netlist | 16 chains, 21,096 flops; shift passes at 100 MHz | F8, `scripts/scan_shift.py` | met |
+| four-state simulation | no unknown control output after reset | none | F8, `tests/xprop/run.py` | met |
+| supply connectivity in CI | `check_power_grid` on the floorplan, and its bad case | passed, bad case caught | CI of `fb64076` | met |
+| routing layers | signals on M1 to M7 | MAX_ROUTING_LAYER = M7 | F8 | met |
+| constraints | sdc, constrained, exceptions | passed | F8 sign-off | met |
 
 The planned size was corrected to the trial synthesis. The statement of work
 estimated about 50,000 cells, and with `OUTSTANDING` at 16, the low end of
@@ -254,82 +229,32 @@ F6 added the ECO stage's layout: SRAM clock pins on slow leaves buffered
 ECO on kept guides and splits wide changed nets: no slew pin over at SS
 or TT, clocks, drc and lvs pass.
 
-Open, each with its figure and cause in `signoff/pending` (F7) or as a
-miss of an own check:
+Closed since F7 (release run F8, r21): the three RTL defects with their
+tests, hold at every corner, slew at TT and FF, the supply check in CI,
+and an ECO route with no repair session (edge boxes for changed nets
+beside macros, `d0be65f`).
 
-- Setup (F7, r18): -66.2 ps at SS on 60 loop-filter port registers behind
-  `lf_ready` (F6: -79.6 ps on 142; best, trial F6c: -24.8 ps on 22). The
-  ECO's sessions judge changed nets on placement estimates, and the long
-  nets of `lf_ready`'s buffer tree read slower once routed; F7's 30 ps
-  setup margin made the repair add buffer stages there that extraction
-  did not bear out. Three kinds of ECO have not closed it: a route after a
-  new global route (F6), a route on kept guides (F6c), and that with the
-  wide-net split and the setup margin (F7); a fourth kind of route, on
-  guides from a full global route (F6e), was worse. What limits it is the
-  distance from the `lf_ready` pin to 384 port registers within the
-  port's 450 ps budget, and estimates that are too short for those nets.
-  The port registers sat at the mean clock arrival with 239 ps of slack
-  on their outputs; `b64ffa4` clocks those that miss later (40 ps on
-  `lf_data[130]` in a probe of F7's layout), and the threshold-voltage
-  step gained 11 ps on F7's layout (F7v: -55.1 ps); the two together met
-  setup at sign-off in trial F7b (+1.5 ps, r20), not yet in a `make
-  signoff` run.
-- Hold (F7): -2.4 ps at FF on two SRAM write-data inputs of bank 5, which
-  the fast session left at +15 ps on estimates (F6: -9.5 ps; F6c: met).
-  The threshold-voltage step met them on F7's layout at sign-off (F7v,
-  +0.5 ps), below its own 2 ps aim, since those paths had no other cell to
-  slow with setup slack to spare (r19); trial F7b met hold everywhere
-  (+1.2 ps at FF, r20).
-- Slew (F7): 52 pins at FF over 320 ps by up to 12 ps, all on one net of
-  109 loads driven by a placement buffer, which read 273 ps before the
-  ECO's route laid it again; none at SS or TT (F6c: 163 pins at SS on five
-  scan-enable nets, which the wide-net split now mends). The hold sessions
-  of `b64ffa4` split that net in trial F7b, which then had 8 pins over at
-  SS and 13 at FF (worst 333.8 ps) on two other nets of clock-gate
-  test-enable pins: one made by the FF session's `repair_design` and
-  judged at SS only on no wire (see below), one of 46 loads under the
-  split's bar of 48 (r20). `443d09f` splits both kinds; not yet on a
-  routed layout.
-- The ECO's route of F7a's repaired database ends with one M2 spacing
-  violation against bank 7 (F7a, and F7b, which repeated it): the
-  incremental global route guides the net `_004793_` up an M3 column of
-  global-routing cells (x 151.62 to 152.19 um) that the bank covers up to
-  152.044 um. The in-place repair cleared it in F7b, but only in its fifth
-  session, with the nets of three DRT-1231 pins given by hand (r20); the
-  Makefile's loop gives each next session one more such net, up to eight
-  sessions of up to 38 minutes, so a `make signoff` run may spend hours
-  there. Guides that keep the changed nets off a bank's edge on M1 to M4
-  would avoid the violation; they are not written.
-- Up to trial F7b every ECO session timed the nets that an earlier
-  session had made without wire parasitics: `read_spef` drops the
-  placement estimate of each net that the SPEF does not hold (a session
-  of our own read 19.8 ps at a far load of `net24053` after `read_spef`,
-  188.3 ps estimated), so setup was optimistic and hold pessimistic on
-  those nets (r20). The sessions now read the changed nets' estimate from
-  a SPEF of its own after the extraction's; the last slow session on
-  F7a's repaired database then split the same two nets as with the
-  earlier work-around. This is not yet on a routed layout.
-- The clock tree misses its clk_core targets: insertion 432.4 ps (350) and
-  skew 134.3 ps at SS, 146.8 ps in shift mode (80) in F7 (F6: 421.8, 124.6
-  and 140.3). Three kinds of attempt
-  have not closed them: the stock tree (F1 to F3), the tree structures of
-  r11 (clone clusters, clone cells, trunk lengths and cells, branch taps;
-  best 375 ps and 70 ps of spread on placement estimates) and the
-  extraction fix of r15, which moved only the divided clocks. Wide wires
-  for the trunk and the upper H-tree levels are scripted
-  (`flow/scripts/trial_clock_wide.tcl`) but not run: they need a routed
-  database and a detailed route of their own.
+Open, each with its figure in `signoff/pending` (F8) or as a miss of an
+own check:
+
+- Setup -0.9 ps at SS on `lf_data[31]` behind `lf_ready`, one slew pin at
+  322.9 ps at SS, and port skew 52.7 ps at SS on four port registers
+  behind the ECO's clock buffers (r21). The trim stage of `1261d95` is
+  written for these three and met them in a probe with sign-off's
+  parasitics; no sign-off run has judged a trimmed layout yet.
+- The clock tree misses its clk_core targets: insertion 405.5 ps (350)
+  and skew 110.3 ps at SS, 125.4 ps in shift mode (80) in F8. Three kinds
+  of attempt have not closed them (r05, r11, r15); wide wires for the
+  trunk (`flow/scripts/trial_clock_wide.tcl`) are scripted but not run.
+- The testbench no longer reaches the visibility tracker's full-queue
+  branch (`ibc_block_seq.sv`, the overwrite of the newest entry), since
+  entries now start as soon as their CTU has left; no test drives it.
 - The ECO's incremental detailed route stopped on DRT-1231 on untouched
-  pins in its third iteration on F5, F5b and F6a, after about an hour each
-  time (r16, r17), and in F7b's repair sessions on one untouched pin a
-  session (r20); its cause is not known. The stage routes every net on
-  kept guides instead, which costs a full detailed route (about 70 to 90
-  min), and uses the incremental router only to repair a few violations.
-- The incremental global route writes no guide into the database for the
-  nets that the repair sessions made (450 on F6's database, 227 on F6a's, 453 on F7's),
-  so the ECO's route gives them boxes over their pins on M1 to M4, which
-  keep long ones off M5 to M7. Guides from a full global route for the
-  ECO's nets (F6e) did not do better.
+  pins on F5, F5b and F6a and in F7b's repair sessions (r16, r17, r20);
+  its cause is not known. The stage routes every net on kept guides
+  instead and keeps the in-place repair (`eco_route_fix.tcl`, last used
+  on trial F7b at `30825e4`) for a route that ends with a few violations;
+  F8 did not need it.
 - Prediction blocks smaller than 8 samples in either direction are not
   supported (see the specification).
 
