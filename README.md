@@ -166,6 +166,14 @@ estimate, and it stays well under the ceiling of 100,000 cells.
   their wires, and an
   incremental detailed route, in which every other net keeps its wires,
   routes them again.
+- After the ECO a trim stage (`flow/scripts/eco_trim.tcl`, since
+  `1261d95`) swaps threshold voltages on the extracted routed database,
+  which needs no routing: the ECO's port-register clock buffers go faster
+  while their registers sit over 42 ps past the mean arrival
+  (`MYEIK_TRIM_SKEW_TARGET`), each slew violator's driver goes one step
+  faster, and an endpoint that misses setup gets a slower buffer on its
+  own clock path where that gains. The other corners and modes are then
+  timed for the log.
 - A sign-off run must not share the machine with detailed routing: together
   they ran out of memory twice (F2's router, and F5b's ECO route at 33.8 GB
   while a sign-off run compiled its benches).
