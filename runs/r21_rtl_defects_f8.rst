@@ -165,5 +165,29 @@ clock buffer from SLVT to LVT (setup -0.9 to +5.1 ps). Hold then read
 stage ``flow/scripts/eco_trim.tcl`` (``1261d95``) makes such swaps by rule
 on the flow's extraction, and on F8's database it swapped 19 cells and
 ended with no setup, hold or slew violation at SS and at the other corners
-and modes that it timed. Sign-off of the trimmed layout had not ended when
-this record was written, so the figures above stand for F8.
+and modes that it timed.
+
+``make signoff`` in the same clone at ``1261d95`` then ran the trim stage
+alone on F8's database (19 cells swapped: 11 ECO clock buffers faster,
+``_098435_`` faster, ``clkbuf_leaf_167_clk_core_root`` slower), ``finish``
+and the whole ``signoff`` run: **SIGNOFF PASS myeik_ibc: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record**.
+
+==================================  =================  =================
+item                                F8                 F8 trimmed
+==================================  =================  =================
+setup, SS (worst)                   -0.9 ps            +3.6 ps
+setup, TT and FF                    +103.1, +159.9 ps  +106.9, +159.9 ps
+hold, FF (worst, both modes)        +8.0 ps            +9.2 ps
+port skew, clk_core, SS / TT / FF   52.7 / 47.7 /      49.3 / 45.3 /
+                                    45.8 ps            44.1 ps
+data slew, SS (worst)               322.9 ps, 1 pin    315.7 ps, none
+IR drop VDD / VSS                   1.39 / 2.60%       1.39 / 2.60%
+power, TT                           96.25 mW           96.25 mW
+==================================  =================  =================
+
+Port skew at SS is now 0.7 ps inside its bar, at a bank-controller port
+register that no trim swap touched. The own checks and views of the
+trimmed layout were still running when this record was written; the own
+clock figures above are F8's before the trim, whose swaps changed eleven
+clock buffers.

@@ -12,27 +12,25 @@ block is one flat level, `myeik_ibc`, in ASAP7 at a 1.0 GHz core clock, with
 
 The picture is release run F7's final layout, the layout of release 1.0
 (banks in orange, cells in blue, M7 wires and supply straps in red).
-**The block is not signed off.**
+**The block signs off: SIGNOFF PASS** on release run F8's trimmed
+layout, from `make signoff` at `1261d95`. The project's own clock check
+still misses its clk_core targets (see *What is closed and what is open*).
 
 Release run F8 (`runs/r21_rtl_defects_f8.rst`) is `make signoff
 NUM_CORES=14` of `4cb1440`, the RTL with three defects mended (see *RTL
 freeze*), in a clean clone with an empty build folder. It reached GDS with
-no router violation, and its whole `signoff` run (recording
-`runs/signoff.csv`) ended **SIGNOFF FAIL (25 passed; failed: clocks; open:
-slack, electrical)**. Three items miss, all at SS and each by under 3 ps:
-setup -0.9 ps on one loop-filter port register behind `lf_ready`, one
-data pin at 322.9 ps of slew (320), and port skew 52.7 ps (50) on four
-port registers behind the ECO's clock buffers. Hold is met at every
-corner in both modes (worst +8.0 ps at FF); routing, drc, lvs, IR drop,
-power, the testbench on the RTL and both netlists, coverage, mutants and
-equivalence pass. The three misses stand in `signoff/pending`, each keyed
-to its item. The trim stage (`1261d95`, `flow/scripts/eco_trim.tcl`)
-makes threshold-voltage swaps that need no routing for exactly these
-misses; on F8's database it left no setup, hold or slew violation on the
-flow's extraction, and the same swaps met all three in a probe with
-sign-off's parasitics, but no sign-off run has judged a trimmed layout
-yet. The own clock check still misses its clk_core targets (insertion
-405.5 ps, skew 110.3 ps at SS).
+no router violation, and its first `signoff` run ended SIGNOFF FAIL (25
+passed) on three items at SS, each by under 3 ps: setup -0.9 ps on one
+loop-filter port register, one data pin at 322.9 ps of slew, and port
+skew 52.7 ps on four port registers behind the ECO's clock buffers. The
+trim stage (`1261d95`, `flow/scripts/eco_trim.tcl`) swaps threshold
+voltages on the routed database for exactly such misses, with no new
+wire. `make signoff` in the same clone at `1261d95` ran it on F8's
+database (19 cells), then `finish` and the whole `signoff` run:
+**SIGNOFF PASS myeik_ibc: 28 passed** (recording `runs/signoff.csv`).
+Setup is met by +3.6 ps at SS, hold by +9.2 ps at FF, port skew is
+49.3 ps (50), and no pin is over its slew limit. `signoff/pending` is
+empty.
 
 Figures in this README are F8's where the table says F8, and release run
 F7's (`runs/r18_release_f7.rst`, the RTL before `4cb1440`) where it says
@@ -40,9 +38,10 @@ F7. Trials F7a and F7b on F7's build are in r19 and r20.
 
 ## Targets and results
 
-Figures are release run F8's (`runs/r21_rtl_defects_f8.rst`): its whole
-`signoff` run and the own checks on its final database, before the trim
-stage. Where a row names F7, the figure is release run F7's
+Figures are release run F8's (`runs/r21_rtl_defects_f8.rst`): timing,
+electrical and clock rows from the whole `signoff` run of its trimmed
+layout (SIGNOFF PASS), the other sign-off rows from that run too, and the
+own checks from F8's database before the trim stage. Where a row names F7, the figure is release run F7's
 (`runs/r18_release_f7.rst`) and F8's own check passed without the figure
 being copied here. Runs are listed in [runs/table.rst](runs/table.rst).
 The design is one flat level, so the flat timing of the whole block is the
@@ -64,11 +63,11 @@ level's own.
 | clk_mem, clk_cmd insertion, SS | 420 ps | 340.8 and 344.7 ps | F8, `scripts/clock_tree.tcl` | met |
 | skew within a clock | 80 ps | clk_core 110.3 ps at SS and 90.2 at FF, 125.4 in shift mode at SS; clk_mem 53.3, clk_cmd 55.1 | F8, `scripts/clock_tree.tcl` | clk_core missed |
 | crossing table | every synchronous pair within 80 ps, no negative slack | passed | F8, `doc/crossings.rst` | met |
-| setup | no negative slack | -0.9 ps at SS on 1 of 46,220 endpoints (`lf_ready` to `lf_data[31]`); TT +103.1, FF +159.9 (F7: -66.2) | F8 sign-off (`slack`) | missed, pending |
-| hold and removal | no negative slack | met at every corner in both modes, worst +8.0 ps at FF (F7: -2.4) | F8 sign-off (`slack`) | met |
-| port skew | 50 ps at port registers | 52.7 ps at SS on 4 of 843 clk_core port registers; 47.7 at TT, 45.8 at FF | F8 sign-off (`clocks`) | missed, pending |
+| setup | no negative slack | +3.6 ps at SS (`lf_ready` to `lf_data[122]`), +106.9 at TT, +159.9 at FF (before the trim: -0.9 ps; F7: -66.2) | F8 sign-off (`slack`) | met |
+| hold and removal | no negative slack | met at every corner in both modes, worst +9.2 ps at FF (F7: -2.4) | F8 sign-off (`slack`) | met |
+| port skew | 50 ps at port registers | 49.3 ps at SS (clk_core), 45.3 at TT, 44.1 at FF (before the trim: 52.7 at SS) | F8 sign-off (`clocks`) | met |
 | clock slew | 60 ps | 57.6 ps at TT | F8 sign-off (`clocks`) | met |
-| slew and capacitance | Liberty and SDC limits | one pin at 322.9 ps (320) at SS in both modes; none at TT or FF (F7: 52 pins at FF) | F8 sign-off (`electrical`) | missed, pending |
+| slew and capacitance | Liberty and SDC limits | no pin over; worst 315.7 ps at SS (before the trim: one pin at 322.9 ps; F7: 52 pins at FF) | F8 sign-off (`electrical`) | met |
 | global routing | no overflow | 0, 28.26% of capacity | F8 (r21) | met |
 | detailed routing | no violation | 0 after twelve iterations of the ECO's route | F8, and sign-off (`routing`) | met |
 | DRC | no class beyond a stock block's | passed | F8 sign-off (`drc`) | met |
@@ -237,19 +236,14 @@ F6 added the ECO stage's layout: SRAM clock pins on slow leaves buffered
 ECO on kept guides and splits wide changed nets: no slew pin over at SS
 or TT, clocks, drc and lvs pass.
 
-Closed since F7 (release run F8, r21): the three RTL defects with their
-tests, hold at every corner, slew at TT and FF, the supply check in CI,
+Closed since F7 (release run F8, r21): the sign-off itself (SIGNOFF PASS
+on the trimmed layout), the three RTL defects with their tests, the
+supply check in CI,
 and an ECO route with no repair session (edge boxes for changed nets
 beside macros, `d0be65f`).
 
-Open, each with its figure in `signoff/pending` (F8) or as a miss of an
-own check:
+Open, as misses of the own checks or as weaknesses:
 
-- Setup -0.9 ps at SS on `lf_data[31]` behind `lf_ready`, one slew pin at
-  322.9 ps at SS, and port skew 52.7 ps at SS on four port registers
-  behind the ECO's clock buffers (r21). The trim stage of `1261d95` is
-  written for these three and met them in a probe with sign-off's
-  parasitics; no sign-off run has judged a trimmed layout yet.
 - The clock tree misses its clk_core targets: insertion 405.5 ps (350)
   and skew 110.3 ps at SS, 125.4 ps in shift mode (80) in F8. Three kinds
   of attempt have not closed them (r05, r11, r15); wide wires for the
