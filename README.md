@@ -8,10 +8,11 @@ result back into its reference window and hands it to the loop filter. The
 block is one flat level, `myeik_ibc`, in ASAP7 at a 1.0 GHz core clock, with
 12 `fakeram_256x64` banks and 2 `fakeregfile_128x64` return buffers.
 
-![Routed layout of release run F7](runs/f7_routed.png)
+![Routed layout of release run F8](runs/f8_routed.png)
 
-The picture is release run F7's final layout, the layout of release 1.0
-(banks in orange, cells in blue, M7 wires and supply straps in red).
+The picture is release run F8's final layout after the trim stage
+(`make picture` on its `6_final.odb`; banks in orange, cells in blue, M7
+wires and supply straps in red).
 **The block signs off: SIGNOFF PASS** on release run F8's trimmed
 layout, from `make signoff` at `1261d95`. The project's own clock check
 still misses its clk_core targets (see *What is closed and what is open*).
