@@ -187,7 +187,9 @@ power, TT                           96.25 mW           96.25 mW
 ==================================  =================  =================
 
 Port skew at SS is now 0.7 ps inside its bar, at a bank-controller port
-register that no trim swap touched. The own checks and views of the
-trimmed layout were still running when this record was written; the own
-clock figures above are F8's before the trim, whose swaps changed eleven
-clock buffers.
+register that no trim swap touched. The own checks on the trimmed layout:
+clock tree FAIL with six misses (clk_core insertion 404.3 ps, skew 109.1
+ps at SS and 90.2 ps at FF, 124.2 and 113.9 ps in shift mode), the
+crossing table, SLVT share (8.24%), utilization, four-state simulation and
+scan shift passed, and ``make views`` passed (VIEWS PASS). ``make
+signoff`` therefore ended with exit 1 for the own clock check alone.

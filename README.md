@@ -42,7 +42,7 @@ F7. Trials F7a and F7b on F7's build are in r19 and r20.
 Figures are release run F8's (`runs/r21_rtl_defects_f8.rst`): timing,
 electrical and clock rows from the whole `signoff` run of its trimmed
 layout (SIGNOFF PASS), the other sign-off rows from that run too, and the
-own checks from F8's database before the trim stage. Where a row names F7, the figure is release run F7's
+own checks on the same trimmed layout unless a row says otherwise. Where a row names F7, the figure is release run F7's
 (`runs/r18_release_f7.rst`) and F8's own check passed without the figure
 being copied here. Runs are listed in [runs/table.rst](runs/table.rst).
 The design is one flat level, so the flat timing of the whole block is the
@@ -60,9 +60,9 @@ level's own.
 | crossings, structure | listed schemes, no unlisted finding | passed, 7 of 7 | F8 sign-off (`crossings`) | met |
 | cells | about 68,000 planned (corrected from 50,000), ceiling 100,000 | 67,989 synthesized; 82,992 placed cells and 14 macros | F8 sign-off (`size`, `placement`) | met |
 | outline | 1.6:1 at 54% starting utilization | die 244.442 x 152.675 um, 54.25% | F8, `scripts/utilization.py` | met |
-| clk_core insertion, SS | 350 ps | 405.5 ps at a port register behind an ECO clock buffer (F7: 432.4) | F8, `scripts/clock_tree.tcl` | missed |
+| clk_core insertion, SS | 350 ps | 404.3 ps (F7: 432.4) | F8, `scripts/clock_tree.tcl` | missed |
 | clk_mem, clk_cmd insertion, SS | 420 ps | 340.8 and 344.7 ps | F8, `scripts/clock_tree.tcl` | met |
-| skew within a clock | 80 ps | clk_core 110.3 ps at SS and 90.2 at FF, 125.4 in shift mode at SS; clk_mem 53.3, clk_cmd 55.1 | F8, `scripts/clock_tree.tcl` | clk_core missed |
+| skew within a clock | 80 ps | clk_core 109.1 ps at SS and 90.2 at FF, 124.2 in shift mode at SS; clk_mem 53.3, clk_cmd 55.1 (before the trim) | F8, `scripts/clock_tree.tcl` | clk_core missed |
 | crossing table | every synchronous pair within 80 ps, no negative slack | passed | F8, `doc/crossings.rst` | met |
 | setup | no negative slack | +3.6 ps at SS (`lf_ready` to `lf_data[122]`), +106.9 at TT, +159.9 at FF (before the trim: -0.9 ps; F7: -66.2) | F8 sign-off (`slack`) | met |
 | hold and removal | no negative slack | met at every corner in both modes, worst +9.2 ps at FF (F7: -2.4) | F8 sign-off (`slack`) | met |
@@ -76,7 +76,7 @@ level's own.
 | static IR drop | 3% per rail, SoC feed points on M7 | VDD 1.39%, VSS 2.60% | F8 sign-off (`ir`) | met |
 | power | estimate at TT with the workload's activity | 96.25 mW | F8 sign-off (`power`) | figure |
 | grid, placement, macros, parasitics, corners, size | pass | passed | F8 sign-off | met |
-| SLVT share | at most 25% of cells | 7.91% | F7, `scripts/slvt_share.py` | met |
+| SLVT share | at most 25% of cells | 8.24% | F8, `scripts/slvt_share.py` | met |
 | scan chains | 16 balanced chains, shift on the final netlist | 16 chains, 21,096 flops; shift passes at 100 MHz | F8, `scripts/scan_shift.py` | met |
 | four-state simulation | no unknown control output after reset | none | F8, `tests/xprop/run.py` | met |
 | supply connectivity in CI | `check_power_grid` on the floorplan, and its bad case | passed, bad case caught | CI of `fb64076` | met |
@@ -245,8 +245,9 @@ beside macros, `d0be65f`).
 
 Open, as misses of the own checks or as weaknesses:
 
-- The clock tree misses its clk_core targets: insertion 405.5 ps (350)
-  and skew 110.3 ps at SS, 125.4 ps in shift mode (80) in F8. Three kinds
+- The clock tree misses its clk_core targets: insertion 404.3 ps (350)
+  and skew 109.1 ps at SS, 124.2 ps in shift mode (80) in F8, so `make
+  signoff` ends with exit 1 for the own clock check. Three kinds
   of attempt have not closed them (r05, r11, r15); wide wires for the
   trunk (`flow/scripts/trial_clock_wide.tcl`) are scripted but not run.
 - The testbench no longer reaches the visibility tracker's full-queue
