@@ -13,9 +13,13 @@ block is one flat level, `myeik_ibc`, in ASAP7 at a 1.0 GHz core clock, with
 The picture is release run F8's final layout after the trim stage
 (`make picture` on its `6_final.odb`; banks in orange, cells in blue, M7
 wires and supply straps in red).
-**The block signs off: SIGNOFF PASS** on release run F8's trimmed
-layout, from `make signoff` at `1261d95`. The project's own clock check
-still misses its clk_core targets (see *What is closed and what is open*).
+**The block is not signed off**: on release run F8's trimmed layout the
+project's own clock check (`scripts/clock_tree.tcl`) misses its clk_core
+targets, with insertion 404.3 ps at SS (350) and skew 109.1 ps at SS,
+90.2 ps at FF and 124.2 ps in shift mode (80), so `make signoff` ends
+with exit 1. That miss stands in `signoff/pending` under the key
+`clock_tree`. The `signoff` command's own result on the same layout, from
+`make signoff` at `1261d95`, is SIGNOFF PASS (28 passed).
 
 Release run F8 (`runs/r21_rtl_defects_f8.rst`) is `make signoff
 NUM_CORES=14` of `4cb1440`, the RTL with three defects mended (see *RTL
@@ -30,8 +34,8 @@ wire. `make signoff` in the same clone at `1261d95` ran it on F8's
 database (19 cells), then `finish` and the whole `signoff` run:
 **SIGNOFF PASS myeik_ibc: 28 passed** (recording `runs/signoff.csv`).
 Setup is met by +3.6 ps at SS, hold by +9.2 ps at FF, port skew is
-49.3 ps (50), and no pin is over its slew limit. `signoff/pending` is
-empty.
+49.3 ps (50), and no pin is over its slew limit. `signoff/pending` holds
+the own clock check's miss alone.
 
 Figures in this README are F8's where the table says F8, and release run
 F7's (`runs/r18_release_f7.rst`, the RTL before `4cb1440`) where it says
@@ -237,18 +241,18 @@ F6 added the ECO stage's layout: SRAM clock pins on slow leaves buffered
 ECO on kept guides and splits wide changed nets: no slew pin over at SS
 or TT, clocks, drc and lvs pass.
 
-Closed since F7 (release run F8, r21): the sign-off itself (SIGNOFF PASS
-on the trimmed layout), the three RTL defects with their tests, the
-supply check in CI,
-and an ECO route with no repair session (edge boxes for changed nets
+Closed since F7 (release run F8, r21): every check of the `signoff`
+command (SIGNOFF PASS on the trimmed layout), the three RTL defects with
+their tests, the supply check in CI, and an ECO route with no repair session (edge boxes for changed nets
 beside macros, `d0be65f`).
 
 Open, as misses of the own checks or as weaknesses:
 
 - The clock tree misses its clk_core targets: insertion 404.3 ps (350)
-  and skew 109.1 ps at SS, 124.2 ps in shift mode (80) in F8, so `make
-  signoff` ends with exit 1 for the own clock check. Three kinds
-  of attempt have not closed them (r05, r11, r15); wide wires for the
+  and skew 109.1 ps at SS, 90.2 ps at FF, 124.2 ps in shift mode (80) in
+  F8, so `make signoff` ends with exit 1 for the own clock check and the
+  block is not signed off (the `clock_tree` row of `signoff/pending`).
+  Three kinds of attempt have not closed them (r05, r11, r15); wide wires for the
   trunk (`flow/scripts/trial_clock_wide.tcl`) are scripted but not run.
 - The testbench no longer reaches the visibility tracker's full-queue
   branch (`ibc_block_seq.sv`, the overwrite of the newest entry), since
@@ -285,13 +289,12 @@ with record passing against F7's figures (r18).
 `make views` in F7's run wrote and read back every hand-off view (GDS, LEF
 abstract, Liberty at SS and FF each in a session of its own, netlist, SPEF
 at each corner, SDC of both modes; `VIEWS PASS`), described in
-`doc/integration.rst`; the crossing table (`doc/crossings.rst`) is F7's.
+`doc/integration.rst`, whose figures are still F7's; the crossing table
+(`doc/crossings.rst`) is F8's trimmed layout's.
 `doc/` holds the plan and specification with its floorplan and clocking
 (`doc/spec.rst`), the interface (`doc/interface.rst`), the integration
 notes (`doc/integration.rst`) and the review table
-(`doc/design_review.rst`). The figures in this README are F7's unless
-another run is named; commits after `858b4b0` change only records and
-documents.
+(`doc/design_review.rst`).
 
 ## Building and testing
 
