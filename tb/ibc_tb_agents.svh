@@ -218,6 +218,11 @@
   longint lf_beats = 0;
   longint lf_last_edge = -1;
   longint picture_start_edge = -1;
+  // After a picture start the intake takes at most two more commands until the core has taken the
+  // earlier picture's last loop-filter beat (Myeik-IBC specification, section Command intake)
+  int started_picture = -1;
+  int commands_behind_start = 0;
+  int earlier_beats_at_start = 0;
   bit lf_waiting = 1'b0;
   logic [383:0] lf_waiting_data;
   expect_t lf_unit_beats [$];
@@ -339,8 +344,22 @@
         error("bench: a command was taken that the bench did not offer");
       end else begin
         entry = command_queue.pop_front();
-        if (entry.word[63:60] == 4'b1000)
+        if (entry.word[63:60] == 4'b1000) begin
           picture_start_edge = edge_index;
+          started_picture = int'(entry.picture);
+          commands_behind_start = 0;
+          earlier_beats_at_start = 0;
+          while (earlier_beats_at_start < expect_queue.size()
+                 && int'(expect_queue[earlier_beats_at_start].picture) < started_picture)
+            earlier_beats_at_start++;
+        end else if (expect_queue.size() != 0 && int'(expect_queue[0].picture) < started_picture) begin
+          commands_behind_start++;
+          if (commands_behind_start == 3)
+            error({$sformatf("cmd port took a third command after the start of picture %0d while beat %0d",
+                             started_picture, expect_queue[0].beat),
+                   $sformatf(" of unit (%0d,%0d) of picture %0d was still to come on the loop-filter port",
+                             expect_queue[0].unit_x, expect_queue[0].unit_y, expect_queue[0].picture)});
+        end
         residual_allowed += longint'(entry.beats);
         commands_taken++;
       end

@@ -268,3 +268,61 @@
     commit_status_round("commit_status first COMMIT after a ring reset", sets[1], 0);
     check_status("commit_status");
   endtask
+
+  // A picture start that reaches the intake while the core still works on the earlier picture, with a
+  // wider set waiting for it (Myeik-IBC specification, section Command intake). The intake takes at
+  // most two more commands and decodes none until the core has applied the set, so the first blocks of
+  // the new picture are checked against its own width: one lies in CTU 2, right of the earlier
+  // picture's edge. The acknowledge of a picture start crosses to clk_cmd, and where it stands at the
+  // clk_cmd edges depends on the clk_core cycle of the clk_cmd period in which the core domain leaves
+  // reset. Each round therefore starts with a core reset whose pin rises in another of the four cycles,
+  // after E28, so that the block leaves reset at F3.
+  task automatic core_reset_rise_in_cycle(int cycle);
+    @(posedge clk_core);
+    #(period_ns * 0.5);
+    rst_core_n = 1'b0;
+    wait_core_state_lost();
+    send_picture_start();
+    pulse_div_align_in_reset();
+    while (core_edge < LEAVE_RESET_LATEST + 2)
+      @(posedge clk_core);
+    do
+      @(posedge clk_core);
+    while (((core_cycle - align_edge) & 3) != longint'(cycle));
+    #(period_ns * 0.5);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic test_picture_wait();
+    config_t narrow;
+    config_t wide;
+    string where;
+    narrow = make_config(128, 128, 128, 40'h00_2100_0000, 40'h00_2200_0000, 40'h00_2300_0000, 150);
+    wide = make_config(192, 128, 192, 40'h00_2400_0000, 40'h00_2500_0000, 40'h00_2600_0000, 150);
+    for (int round = 0; round < 4; round++) begin
+      where = $sformatf("picture_wait round %0d", round);
+      // The ring holds the narrow set, which the core takes again after its reset
+      setup_config(narrow);
+      core_reset_rise_in_cycle(round);
+      core_reloads_from_ring();
+      send_ctu(0, PART_RANDOM, VECTOR_MIX);
+      expect_first_command();
+      post_config(wide);
+      ring_write(REG_COMMIT, 16'd1);
+      ring_flush();
+      wait_set_in_core();
+      check_config_bits({where, ", wide set waiting"}, 3'b011);
+      send_ctus(1, 4, PART_LARGE, VECTOR_MIX);
+      send_picture_start();
+      for (int ctu = 0; ctu < 3; ctu++)
+        send_block(1, ctu * 64, 0, 64, 64, 0, 0);
+      send_ctus(3, 6, PART_RANDOM, VECTOR_MIX);
+      drain(where);
+      if (earlier_beats_at_start == 0)
+        error($sformatf("bench: %s: the picture start found the earlier picture wholly out", where));
+      $display("%s: %0d beats of the earlier picture to come at the picture start, %0d commands taken behind it",
+               where, earlier_beats_at_start, commands_behind_start);
+      check_config_bits({where, ", wide set in use"}, 3'b111);
+      check_status(where);
+    end
+  endtask

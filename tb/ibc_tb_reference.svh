@@ -16,6 +16,7 @@
   typedef struct packed {
     logic [63:0] word;
     logic [31:0] beats;
+    logic [15:0] picture;
   } command_t;
 
   typedef struct packed {
@@ -462,6 +463,7 @@
         end
       end
     endcase
+    entry.picture = 16'(picture_id);
     command_queue.push_back(entry);
   endfunction
 

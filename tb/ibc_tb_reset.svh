@@ -236,6 +236,7 @@
     send_ctus(0, 6, PART_RANDOM, VECTOR_MIX);
     drain("reset_phase after both resets");
     check_status("reset_phase after both resets");
+    test_picture_wait();
   endtask
 
   task automatic test_reset_burst();

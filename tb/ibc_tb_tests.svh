@@ -445,6 +445,7 @@
       "visibility_rate": test_visibility_rate();
       "slice_ctu": test_slice_ctu();
       "commit_status": test_commit_status();
+      "picture_wait": test_picture_wait();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     drain("end of run");
