@@ -139,4 +139,4 @@ routed again with the route script of ``f6cbbc2`` (the ECO's sessions of
 ``b64ffa4`` are unchanged there), its one violation repaired in place by
 that commit's repair sessions (the last one with three nets given by
 hand), then the threshold-voltage step, ``do-finish``, ``do-gds`` and the
-whole ``signoff`` run, read as F1's. Bench runs that decided something are in r02 (throughput) and r03 (mutants).
+whole ``signoff`` run, read as F1's. Bench runs that decided something are in r02 (throughput), r03 (mutants) and r22 (the picture-start wait).

@@ -56,10 +56,10 @@ level's own.
 |---|---|---|---|---|
 | sustained bank workload | 6.0 cycles per 8x8 block | 5.982 | F8 sign-off (`bench`, `goals`) | met |
 | dependent chain | 16 cycles per block | 11.968 | F8 sign-off (`bench`) | met |
-| testbench on the RTL | 12 runs pass | 16 of 16 items, the tests of the three mended defects among them | F8 sign-off (`bench`) | met |
-| testbench on the synthesized and final netlists | 12 runs pass from every start | 24 of 24 items | F8 sign-off (`gatesim`) | met |
-| coverage | 90% lines and branches | 99.85% of lines, 99.81% of branches (the tracker's full-queue branch is not reached) | F8 sign-off (`coverage`) | met |
-| mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 19 of 20 control (95%); survivors 6 and 101 equivalent (r09) | F8 sign-off (`mutants`) | met |
+| testbench on the RTL | 12 runs pass | 16 of 16 items, the tests of the three mended defects among them; 16 of 16 again at `37eb323` with the picture-start tests (r22) | F8 sign-off (`bench`); `signoff --only lock,design,bench,coverage,mutants` at `37eb323` | met |
+| testbench on the synthesized and final netlists | 12 runs pass from every start | 24 of 24 items, before the picture-start tests of `37eb323`, which have not run on the netlists | F8 sign-off (`gatesim`) | met at F8 |
+| coverage | 90% lines and branches | 99.85% of lines, 99.81% of branches (the tracker's full-queue branch is not reached) | F8 sign-off (`coverage`); the same at `37eb323` | met |
+| mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 19 of 20 control (95%); survivors 6 and 101 equivalent (r09) | F8 sign-off (`mutants`); the same at `37eb323` | met |
 | equivalence, RTL to final netlist | equal | passed | F8 sign-off (`equiv`, `rtl`) | met |
 | crossings, structure | listed schemes, no unlisted finding | passed, 7 of 7 | F8 sign-off (`crossings`) | met |
 | cells | about 68,000 planned (corrected from 50,000), ceiling 100,000 | 67,989 synthesized; 82,992 placed cells and 14 macros | F8 sign-off (`size`, `placement`) | met |
@@ -191,7 +191,10 @@ in the testbench that fails without the mend (`runs/r21_rtl_defects_f8.rst`):
 rule 4 took CTU rows and columns of 64 and more as negative, the
 frame-store visibility tracker stalled every later frame-store unit of a
 picture once a CTU had left the port before the next CTU began, and
-`STATUS.active` could read 1 after a `COMMIT` before the set was in use. At freeze the synthesized netlist has 67,018 cells and 19,244 um2
+`STATUS.active` could read 1 after a `COMMIT` before the set was in use.
+`37eb323` adds to the testbench, with the RTL unchanged, a rule on the
+commands taken behind a picture start and the `picture_wait` test, which a
+faulty picture-start acknowledge had passed (`runs/r22_picture_wait.rst`). At freeze the synthesized netlist has 67,018 cells and 19,244 um2
 (Yosys); the floorplan reads 10,438 um2 of cells and 8,989 um2 of macros,
 54.00% of the core. After release run F2 the loop-filter port registers lost
 their clock gate in synthesis (`flow/scripts/synth.tcl`, same RTL): 68,133
@@ -244,7 +247,10 @@ or TT, clocks, drc and lvs pass.
 Closed since F7 (release run F8, r21): every check of the `signoff`
 command (SIGNOFF PASS on the trimmed layout), the three RTL defects with
 their tests, the supply check in CI, and an ECO route with no repair session (edge boxes for changed nets
-beside macros, `d0be65f`).
+beside macros, `d0be65f`). After F8 (r22, `37eb323`): the
+intake's wait after a picture start is held at the ports by the command
+monitor and by `picture_wait`, which fails on a picture-start acknowledge
+that toggles on the wrong cycles.
 
 Open, as misses of the own checks or as weaknesses:
 
@@ -263,6 +269,9 @@ Open, as misses of the own checks or as weaknesses:
   instead and keeps the in-place repair (`eco_route_fix.tcl`, last used
   on trial F7b at `30825e4`) for a route that ends with a few violations;
   F8 did not need it.
+- The gate-level runs (`gatesim`) have not run with the picture-start
+  tests of `37eb323`; they need the final netlist of a release run, and
+  F8's 24 of 24 items predate the tests (r22).
 - Prediction blocks smaller than 8 samples in either direction are not
   supported (see the specification).
 
